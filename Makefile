@@ -1,7 +1,7 @@
 # Implementation flow
 
 LEVEL ?= picrite_cluster
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -15,18 +15,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 # Cluster partition sources
-# The stand-in serves until the partition's RTL is in rtl/.
-ifeq ($(wildcard rtl/picrite_cluster.sv),)
-picrite_cluster_RTL := rtl/picrite_pkg.sv \
-	build/picrite_cluster_standin/picrite_clock_gate.sv \
-	build/picrite_cluster_standin/picrite_cluster.sv
-else
-picrite_cluster_RTL := rtl/picrite_pkg.sv \
-	$(wildcard rtl/picrite_clock_gate.sv rtl/picrite_sram_256x32.sv) \
+picrite_cluster_RTL := rtl/picrite_pkg.sv rtl/picrite_clock_gate.sv rtl/picrite_sram_256x32.sv \
 	$(sort $(wildcard rtl/picrite_cluster*.sv))
-endif
-picrite_cluster_SDC := $(firstword $(wildcard constraints/picrite_cluster.sdc) \
-	build/picrite_cluster_draft.sdc)
+picrite_cluster_SDC := constraints/picrite_cluster.sdc
 
 # Top level, where present
 -include flow/top.mk
@@ -38,6 +29,11 @@ SYNTH_TCL := $(or $($(LEVEL)_SYNTH_TCL),flow/synth.tcl)
 FLOORPLAN_TCL := $(or $($(LEVEL)_FLOORPLAN_TCL),flow/floorplan.tcl)
 PDN_TCL := $(or $($(LEVEL)_PDN_TCL),flow/pdn.tcl)
 PLACE_TCL := $(or $($(LEVEL)_PLACE_TCL),flow/place.tcl)
+SCAN_TCL := $(or $($(LEVEL)_SCAN_TCL),flow/scan_stitch.tcl)
+CTS_TCL := $(or $($(LEVEL)_CTS_TCL),flow/cts.tcl)
+GRT_TCL := $(or $($(LEVEL)_GRT_TCL),flow/grt.tcl)
+DRT_TCL := $(or $($(LEVEL)_DRT_TCL),flow/drt.tcl)
+FINAL_TCL := $(or $($(LEVEL)_FINAL_TCL),flow/final.tcl)
 
 export LEVEL NUM_THREADS FLOW_HOME KIT_DIR
 export BUILD_DIR := $(BUILD)
@@ -66,8 +62,16 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt
 endef
 
+# Check a stage's log, at the levels that list the stage in LOG_CHECKED
+LOG_CHECKED := $($(LEVEL)_LOG_CHECKED)
+log_check = $(if $(filter $(1),$(LOG_CHECKED)),scripts/stage_log_check.sh $(BUILD)/$(1).log)
+
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
-COMMON := flow/kit.tcl $(SETTINGS) $(MAKEFILE_LIST)
+# Stage inputs
+# A stage is redone when the content of its inputs changes. The makefiles are
+# not among them, so that a new goal does not rebuild the block; what a rule
+# passes to its stage stands in STAMP_TEXT.
+COMMON := flow/kit.tcl $(SETTINGS) $($(LEVEL)_COMMON)
 STAMP_TEXT = $(LEVEL) $(NUM_THREADS) $(KIT) $(RTL) $(SDC)
 
 .PHONY: synth floorplan pdn place image clean clean_kit FORCE
@@ -115,31 +119,34 @@ $(BUILD)/4_place.png: $(BUILD)/4_place.odb scripts/layout_image.py
 
 # Scan chains, stitched by location
 $(STAMPS)/scan: $(BUILD)/4_place.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) flow/scan_stitch.tcl flow/rules.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) $(SCAN_TCL) flow/rules.tcl $(COMMON)
 
 $(BUILD)/4_1_scan.odb: $(STAMPS)/scan
-	$(call run_stage,4_1_scan,$(OPENROAD) flow/scan_stitch.tcl)
+	$(call run_stage,4_1_scan,$(OPENROAD) $(SCAN_TCL))
+	$(call log_check,4_1_scan)
 
 # Clock tree and timing repair
 $(STAMPS)/cts: $(BUILD)/4_1_scan.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) flow/cts.tcl flow/rules.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) $(CTS_TCL) flow/rules.tcl $(COMMON)
 
 $(BUILD)/4_2_cts.odb: $(STAMPS)/cts
-	$(call run_stage,4_2_cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,4_2_cts,$(OPENROAD) $(CTS_TCL))
+	$(call log_check,4_2_cts)
 
 # Global route
 $(STAMPS)/grt: $(BUILD)/4_2_cts.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) flow/grt.tcl flow/rules.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) $(GRT_TCL) flow/rules.tcl $(COMMON)
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
-	$(call run_stage,5_1_grt,$(OPENROAD) flow/grt.tcl)
+	$(call run_stage,5_1_grt,$(OPENROAD) $(GRT_TCL))
+	$(call log_check,5_1_grt)
 
 # Detailed route and fill
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< flow/drt.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(DRT_TCL) $(COMMON)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(call run_stage,5_route,$(OPENROAD) flow/drt.tcl)
+	$(call run_stage,5_route,$(OPENROAD) $(DRT_TCL))
 
 # Timing ECO on the routed block, only when the final timing misses
 # With ECO=1 the final stage reads 5_eco.odb in place of 5_route.odb.
@@ -154,26 +161,32 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco
 
 # Final database, netlist, parasitics and timing
 $(STAMPS)/final: $(FINAL_SOURCE) FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(FINAL_SOURCE)" $< $(SDC) flow/final.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(FINAL_SOURCE)" $< $(SDC) $(FINAL_TCL) $(COMMON)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call run_stage,6_final,FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl)
+	$(call run_stage,6_final,FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) $(FINAL_TCL))
 
 # Stream out
 # The platform's .lyt names its LEFs relative to the DEF's folder, so a
 # run-time copy lists this build's. Cells stay instances, and the SRAMs,
 # which have no layout, stay empty cells.
-KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(KIT)/lef/fakeram7_256x32.lef
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+picrite_cluster_LEFS = $(KIT_LEFS) $(KIT)/lef/fakeram7_256x32.lef
+picrite_cluster_GDS = $(KIT_GDS)
+LEVEL_LEFS := $($(LEVEL)_LEFS)
+LEVEL_GDS := $($(LEVEL)_GDS)
 
-$(BUILD)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
+$(BUILD)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(LEVEL_LEFS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(KIT_LEFS) --reference-dir $(BUILD)
+		--lef-files $(LEVEL_LEFS) --reference-dir $(BUILD)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
-	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(LEVEL) \
-		-rd in_def=$(BUILD)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
+$(STAMPS)/gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt $(LEVEL_GDS) FORCE
+	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(LEVEL_GDS)" $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(LEVEL_GDS)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) \
+		-rd in_def=$(BUILD)/6_final.def -rd in_files="$(LEVEL_GDS)" -rd seal_file= -rd layer_map= \
 		-rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
 
 # Manufacturability rules check of the routed block
@@ -183,7 +196,8 @@ $(BUILD)/6_rules.pass: $(BUILD)/6_final.odb scripts/rules_check.tcl $(SETTINGS) 
 
 # Picture of the routed block
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
-	klayout -zz -r scripts/layout_image.py -rd def=$(BUILD)/6_final.def -rd lefs="$(KIT_LEFS)" -rd png=$@
+	klayout -zz -r scripts/layout_image.py -rd def=$(BUILD)/6_final.def -rd level=$(LEVEL) \
+		-rd lefs="$(LEVEL_LEFS)" -rd png=$@
 
 # Hand-off views
 # The LEF and the SS model come from one session; the TT and FF models each
@@ -223,3 +237,8 @@ clean_kit:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Full build and sign-off of both levels, outside CI
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

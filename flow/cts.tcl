@@ -249,32 +249,27 @@ estimate_parasitics -placement
 lassign [report_latency $tree "after legalization"] tree_low tree_high
 
 # Repair setup at SS
-repair_timing -setup -repair_tns 100
+# The margin covers the placement estimate's optimism: the worst path came
+# out 30 ps short at global route and after extraction when repaired to 0.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
-# Repair hold at FF in both modes
+# Repair hold at FF
 # Most misses are at the 470 inputs, whose 0 ps minimum delay counts from the
 # mean clock arrival, so each needs about 40 ps at FF. The kit bars every
 # *xp* cell, and with them its hold cells: with BUFx2 alone the repair put
 # 1,800 buffers into the input strip along the east edge, which then
 # overflowed in global routing. HB4xp67 gives 38 to 45 ps at FF in one cell.
-# Functional hold comes first, then shift, where the chains' QN to SI hops
-# are the paths at risk; the shift constraints are read over the functional
-# ones and read back afterwards.
+# The scan flop's SI checks hold whatever SE is, so this functional-mode
+# repair covers the chains' QN to SI hops as well.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(SDC_FILE)
 
 # Place in detail and repair again
 # Legalization spreads the hold buffers, which slows the input paths at SS;
 # a second round of setup then hold repair takes that back.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring

@@ -64,7 +64,20 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+# Legalize the new and resized cells alone
+set locked {}
+dict for {name state} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex $state 2] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Drop the wires of every net whose pins changed or moved
 set after [snapshot $block]

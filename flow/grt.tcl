@@ -42,20 +42,21 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "grt: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
 
 # Repair what routing changed
-# Only when a path misses: the cells move within their rows and the routes
-# of the nets they touch are redone incrementally.
+# Only when a path misses. The new and resized cells are legalized
+# incrementally, so the clock buffers keep their places: the incremental
+# pass reroutes a clock net whose buffer moved without the net's layer range
+# (M3 and M4 runs of up to 11 um were seen on nets above the leaf level),
+# and locking the other cells instead left a hold buffer over a mirrored
+# neighbour.
 if {$setup_slack < 0 || $hold_slack < 0} {
   rules_pad_cells $padded_pin_count $padding_sites
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin 20 -repair_tns 100
   repair_timing -hold -hold_margin 10
-  detailed_placement
+  detailed_placement -incremental
+  check_placement -verbose
   global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion.rpt
-  # The incremental pass reroutes clock nets whose buffers legalization
-  # moved without their layer range (M3 and M4 runs of up to 11 um were seen
-  # on nets above the leaf level), so the whole block is routed again.
-  global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
   estimate_parasitics -global_routing
   puts [format "grt: after repair, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -44,6 +44,12 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 # A synchronizer's stages, by the register names of picrite_bit_sync
 set scan_sync_first_stage {_sync.meta$}
 set scan_sync_second_stage {_sync.sync$}
+# The reset synchronizers' retiming stages have no reset, so they would be swapped like any other flop.
+# They are kept plain by their names in the synthesized netlist, which the scan swap compares whole.
+set scan_exclude {}
+foreach reset_sync {u_core_reset_sync u_apb_reset_sync} {
+  lappend scan_exclude "$reset_sync.retime_meta_n\$_DFF_P_" "$reset_sync.retime_n\$_DFF_P_"
+}
 
 # Die
 # A 1.5:1 rectangle with the north-east corner notched for the sequencer.
@@ -143,3 +149,10 @@ foreach vt {L R SL} {
 # Timing repair margins in ps
 set setup_margin 20
 set hold_margin 10
+
+# Slew repair
+# The coefficient word fans out to all four partitions and the slot bits run around C3, so one driver
+# would see 400 um of wire; repair_design left 277 such nets up to 50 ps over the 320 ps limit at global
+# route until it was given a wire length and a margin.
+set repair_max_wire_length 150
+set repair_slew_margin 10

@@ -63,93 +63,33 @@ picrite_INPUTS := $(ABSTRACT_VIEWS) flow/top_views.tcl flow/picrite.pins
 $(STAMPS)/synth $(STAMPS)/floorplan: $(picrite_INPUTS)
 
 # Back end of the top
-# The Makefile's stage rules from scan to final run the partition's scripts by name, so the top's
-# stages run from the rules below, on goals of their own: make top_final LEVEL=picrite. Each stage
-# writes the same files and logs as the partition's (4_1_scan to 6_final), and a marker in the stamps.
+# The Makefile's stage rules from scan to final run these scripts at this level, so the top's stages
+# are the partition's goals: make final LEVEL=picrite.
 picrite_SCAN_TCL := flow/top_scan.tcl
 picrite_CTS_TCL := flow/top_cts.tcl
 picrite_GRT_TCL := flow/top_grt.tcl
 picrite_DRT_TCL := flow/top_drt.tcl
 picrite_FINAL_TCL := flow/top_final.tcl
-TOP_COMMON := flow/kit.tcl flow/settings_picrite.tcl flow/rules.tcl flow/top_views.tcl flow/top.mk \
-	$(picrite_SDC) $(ABSTRACT_VIEWS)
-
-$(STAMPS)/top_scan: $(BUILD)/4_place.odb $(picrite_SCAN_TCL) $(TOP_COMMON)
-	$(call run_stage,4_1_scan,$(OPENROAD) $(picrite_SCAN_TCL))
-	scripts/stage_log_check.sh $(BUILD)/4_1_scan.log
-	@touch $@
-
-$(STAMPS)/top_cts: $(STAMPS)/top_scan $(picrite_CTS_TCL) $(TOP_COMMON)
-	$(call run_stage,4_2_cts,$(OPENROAD) $(picrite_CTS_TCL))
-	scripts/stage_log_check.sh $(BUILD)/4_2_cts.log
-	@touch $@
-
-$(STAMPS)/top_grt: $(STAMPS)/top_cts $(picrite_GRT_TCL) $(TOP_COMMON)
-	$(call run_stage,5_1_grt,$(OPENROAD) $(picrite_GRT_TCL))
-	scripts/stage_log_check.sh $(BUILD)/5_1_grt.log
-	@touch $@
-
-$(STAMPS)/top_route: $(STAMPS)/top_grt $(picrite_DRT_TCL) $(TOP_COMMON)
-	$(call run_stage,5_route,$(OPENROAD) $(picrite_DRT_TCL))
-	@touch $@
-
-$(STAMPS)/top_final: $(STAMPS)/top_route $(picrite_FINAL_TCL) $(TOP_COMMON)
-	$(call run_stage,6_final,$(OPENROAD) $(picrite_FINAL_TCL))
-	@touch $@
+picrite_COMMON := flow/top_views.tcl $(ABSTRACT_VIEWS)
+picrite_LOG_CHECKED := 4_1_scan 4_2_cts 5_1_grt
 
 # Stream out
 # The partition's own GDS is merged in when it exists; until then its LEF abstract stands in, streamed
-# as a cell of its own. The coefficient SRAMs have no layout and stay empty cells. The platform's .lyt
-# names its LEFs relative to the DEF's folder, so a run-time copy lists this build's.
+# as a cell of its own. The SRAMs, the top's and the partition's, have no layout and stay empty cells.
 PARTITION_GDS := $(wildcard build/picrite_cluster/6_final.gds)
-TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(KIT)/lef/fakeram_256x128.lef $(ABSTRACT_DIR)/picrite_cluster.lef
-TOP_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	$(or $(PARTITION_GDS),$(BUILD)/picrite_cluster_abstract.gds)
+picrite_LEFS = $(KIT_LEFS) $(KIT)/lef/fakeram_256x128.lef $(ABSTRACT_DIR)/picrite_cluster.lef
+picrite_GDS = $(KIT_GDS) $(or $(PARTITION_GDS),$(BUILD)/picrite_cluster_abstract.gds)
 
-$(BUILD)/top_klayout.lyt: $(KIT)/KLayout/asap7.lyt flow/top.mk
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(TOP_LEFS) --reference-dir $(BUILD)
-
-$(BUILD)/picrite_cluster_abstract.gds: $(ABSTRACT_DIR)/picrite_cluster.lef $(BUILD)/top_klayout.lyt flow/top_abstract_gds.py
-	klayout -zz -r flow/top_abstract_gds.py -rd tech_file=$(BUILD)/top_klayout.lyt -rd lef=$< -rd out_file=$@
-
-# The Makefile's own rule for 6_final.gds streams with the partition's LEFs, so the top's GDS is made
-# under a stamp of its own.
-$(STAMPS)/top_gds: $(STAMPS)/top_final $(BUILD)/top_klayout.lyt $(TOP_GDS)
-	@echo "gds: partition from $(or $(PARTITION_GDS),its LEF abstract $(ABSTRACT_DIR)/picrite_cluster.lef)"
-	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fakeram_256x128' klayout -zz -rd design_name=$(LEVEL) \
-		-rd in_def=$(BUILD)/6_final.def -rd in_files="$(TOP_GDS)" -rd seal_file= -rd layer_map= \
-		-rd tech_file=$(BUILD)/top_klayout.lyt -rd out_file=$(BUILD)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py)
-	@touch $@
-
-# Manufacturability rules check and picture of the routed top
-$(BUILD)/6_rules.rpt: $(STAMPS)/top_final scripts/rules_check.tcl $(TOP_COMMON)
-	RULES_DB=$(BUILD)/6_final.odb LEVEL=$(LEVEL) openroad -no_init -exit scripts/rules_check.tcl > $@.tmp 2>&1 \
-		|| { cat $@.tmp; mv $@.tmp $@; exit 1; }
-	mv $@.tmp $@
-	@tail -1 $@
-
-$(STAMPS)/top_image: $(STAMPS)/top_final scripts/layout_image.py
-	klayout -zz -r scripts/layout_image.py -rd def=$(BUILD)/6_final.def -rd level=$(LEVEL) \
-		-rd lefs="$(TOP_LEFS)" -rd png=$(BUILD)/6_final.png
-	@touch $@
+$(BUILD)/picrite_cluster_abstract.gds: $(ABSTRACT_DIR)/picrite_cluster.lef $(BUILD)/klayout.lyt flow/top_abstract_gds.py
+	klayout -zz -r flow/top_abstract_gds.py -rd tech_file=$(BUILD)/klayout.lyt -rd lef=$< -rd out_file=$@
 
 # Flat timing across both levels, from their final netlists and parasitics
-$(BUILD)/flat_timing/summary.rpt: $(STAMPS)/top_final scripts/flat_timing.tcl $(picrite_SDC) \
+$(BUILD)/flat_timing/summary.rpt: $(BUILD)/6_final.odb scripts/flat_timing.tcl $(picrite_SDC) \
 		build/picrite_cluster/6_final.v build/picrite_cluster/6_final.spef
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
-.PHONY: top_scan top_cts top_grt top_route top_final top_gds top_rules top_image top_flat
+.PHONY: flat
 
-top_scan: $(STAMPS)/top_scan
-top_cts: $(STAMPS)/top_cts
-top_grt: $(STAMPS)/top_grt
-top_route: $(STAMPS)/top_route
-top_final: $(STAMPS)/top_final $(STAMPS)/top_gds $(BUILD)/6_rules.rpt $(STAMPS)/top_image
-top_gds: $(STAMPS)/top_gds
-top_rules: $(BUILD)/6_rules.rpt
-top_image: $(STAMPS)/top_image
-top_flat: $(BUILD)/flat_timing/summary.rpt
+flat: $(BUILD)/flat_timing/summary.rpt
 
 endif

@@ -53,8 +53,12 @@ foreach net [$block getNets] {
 }
 source $kit_rc
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
+  # Extraction annotates the timer only through a SPEF read back
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  set spef_file [file join $out_dir ${design_top}_$corner.spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
 } else {
   estimate_parasitics -placement
 }
@@ -65,6 +69,35 @@ puts "abstract: clock [expr {$tree_built ? "propagated through the partition's t
 set lib_file [file join $out_dir ${design_top}_$corner.lib]
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $lib_file
 puts "abstract: wrote $lib_file"
+
+# Measure the clock insertion to the registers
+# The model's clock tree path is taken at an ideal clock edge on the pin, which left it 60 ps under the
+# arrivals that flat timing found behind the top's tree. The insertion is measured here with the clock
+# port driven as in the partition's own SDC, midway between early and late arrival, and the top's tree
+# is balanced to its mean.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+sta::worst_slack_cmd max
+set times {}
+foreach pin [sta::all_registers -clock_pins] {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {[string is double -strict $early] && [string is double -strict $late] && abs($early) < 1e6 && abs($late) < 1e6} {
+    lappend times [expr {($early + $late) / 2}]
+  }
+}
+if {![llength $times]} {
+  error "abstract: no register with a clock arrival"
+}
+set insertion_file [file join $out_dir ${design_top}_${corner}_insertion.txt]
+set output [open $insertion_file w]
+puts $output [format "%.1f %.1f %.1f" [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+  [tcl::mathfunc::max {*}$times]]
+close $output
+puts "abstract: clock insertion min, mean, max [exec cat $insertion_file] ps over [llength $times] registers, in $insertion_file"
 
 # Write the layout view once, from the SS session
 if {$corner ne "ss"} {

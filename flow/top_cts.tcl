@@ -54,32 +54,10 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Internal clock insertion of the partition, from its timing model
-# The model's clock pin carries the minimum and maximum insertion to its registers; their midpoint
-# stands for the mean.
-proc partition_insertion {corner} {
-  set input [open [dict get $::partition_libs $corner]]
-  set text [read $input]
-  close $input
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    error "cts: no clock pin in [dict get $::partition_libs $corner]"
-  }
-  set pin [string range $text $start [string first {pin(} $text [expr {$start + 4}]]]
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" $pin -> value]} {
-      error "cts: no $kind on the clock pin of the $corner timing model"
-    }
-    lappend values $value
-  }
-  return $values
-}
-
 # Figures of the clk tree at one corner
-# The partitions' registers are taken at their pin's arrival plus the model's mean insertion.
+# The partitions' registers are taken at their pin's arrival plus the partition's mean insertion.
 proc clock_figures {corner} {
-  set insertion [mean [partition_insertion $corner]]
+  set insertion [top_partition_insertion $corner]
   set partition_means {}
   set pins {}
   foreach name $::partition_instances {
@@ -96,7 +74,7 @@ proc clock_figures {corner} {
 proc report_clock_figures {title} {
   foreach corner {ss ff} {
     set figures [clock_figures $corner]
-    puts [format "cts: %s at %s: partition pins %s ps, partition registers %.1f ps (model insertion %.1f),\
+    puts [format "cts: %s at %s: partition pins %s ps, partition registers %.1f ps (insertion %.1f),\
       top registers %.1f ps (%.1f to %.1f)" $title $corner \
       [join [lmap {name time} [dict get $figures pins] {format %.1f $time}] /] [dict get $figures partitions] \
       [dict get $figures insertion] [dict get $figures registers] [dict get $figures register_min] \
@@ -401,7 +379,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 # Hold is repaired again once the buffers are legal: the first round stops short (RSZ-0064), and a

@@ -26,7 +26,6 @@ puts "final: wrote 6_final.odb, 6_final.def and 6_final.v"
 # Extract
 # The kit has one set of extraction rules; its SPEF is read into each corner on its own, so that the
 # fast corner is not left with the slow corner's annotation.
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach corner {ss ff} {
@@ -35,28 +34,33 @@ foreach corner {ss ff} {
 puts "final: wrote 6_final.spef"
 
 # Report timing at SS and FF
+# Setup is judged at SS and hold at FF; both corners are reported for each.
 set report $build_dir/6_final.rpt
 file delete $report
 foreach command {
   {report_design_area}
-  {report_worst_slack -max -corner ss -digits 1}
-  {report_tns -max -corner ss -digits 1}
-  {report_worst_slack -min -corner ff -digits 1}
-  {report_tns -min -corner ff -digits 1}
-  {report_worst_slack -min -corner ss -digits 1}
-  {report_worst_slack -max -corner ff -digits 1}
   {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  {report_checks -path_delay max -corner ss -group_path_count 5 -fields {fanout capacitance slew} -digits 1}
-  {report_checks -path_delay min -corner ff -group_path_count 5 -digits 1}
+  {report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout capacitance slew} -digits 1}
+  {report_checks -path_delay min -scenes ff -group_path_count 5 -fields {fanout capacitance slew} -digits 1}
   {report_clock_latency -include_internal_latency -digits 1}
   {report_clock_skew -include_internal_latency -digits 1}
 } {
   tee -file $report -append $command
 }
+set output [open $report a]
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  set line [format "func at %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  puts "final: $line"
+  puts $output $line
+}
+close $output
 
 # Clock figures
 # Arrivals are midway between early and late, as the port budgets count them. The partitions' registers
-# stand at their clock pin's arrival plus the model's mean insertion; the top's port registers are those
+# stand at their clock pin's arrival plus the partition's mean insertion; the top's port registers are those
 # that a data input reaches or that start a path to an output.
 proc arrival {pin corner} {
   set times {}
@@ -75,19 +79,6 @@ proc arrival {pin corner} {
     error "final: no rising clock arrival at [get_full_name $pin] at $corner"
   }
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
-}
-
-proc model_insertion {corner} {
-  set input [open [dict get $::partition_libs $corner]]
-  set text [read $input]
-  close $input
-  set pin [string range $text [string first {pin("clk")} $text] end]
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" $pin -> value
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
 # Registers that a data input reaches, or that drive an output, through logic alone
@@ -177,11 +168,11 @@ foreach corner {ss ff} {
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-  set insertion [model_insertion $corner]
+  set insertion [top_partition_insertion $corner]
   set pins [lmap name $partition_instances {arrival [get_pins $name/clk] $corner}]
   set partition_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion}]
   set port_offset [tcl::mathfunc::max {*}[lmap time $ports {expr {abs($time - $mean)}}]]
-  set line [format "clock clk at %s: partition pins %s ps, partition registers %.1f ps (model insertion %.1f),\
+  set line [format "clock clk at %s: partition pins %s ps, partition registers %.1f ps (insertion %.1f),\
     top registers %d from %.1f to %.1f, mean %.1f ps; %d port registers within %.1f ps of the mean" $corner \
     [join [lmap time $pins {format %.1f $time}] /] $partition_mean $insertion [llength $registers] \
     [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $mean [llength $ports] $port_offset]
@@ -253,3 +244,17 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner ss -vsrc $build_dir/6_final_$net.vsrc \
     -voltage_file $build_dir/6_final_$net.voltage.rpt
 }
+
+# Report timing in shift mode
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(SDC_FILE)
+set output [open $report a]
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  set line [format "shift at %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  puts "final: $line"
+  puts $output $line
+}
+close $output

@@ -35,7 +35,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -208,7 +208,7 @@ dict for {chain members} $orders {
 rules_pad_cells $padded_pin_count $padding_sites
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement -verbose

@@ -142,3 +142,29 @@ proc top_scan_source {net} {
     set net [[lindex $inputs 0] getNet]
   }
 }
+
+# Mean clock insertion inside the partition at a corner, in ps
+# The abstract writes the insertion measured on the partition with its clock port driven; without that
+# file, the midpoint of the model's clock tree paths stands in.
+proc top_partition_insertion {corner} {
+  global partition_dir partition partition_libs
+  set measured [file join $partition_dir ${partition}_${corner}_insertion.txt]
+  if {[file readable $measured]} {
+    set input [open $measured]
+    lassign [read $input] low mean high
+    close $input
+    return $mean
+  }
+  set input [open [dict get $partition_libs $corner]]
+  set text [read $input]
+  close $input
+  set pin [string range $text [string first {pin("clk")} $text] end]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" $pin -> value]} {
+      error "top: no $kind on the clock pin of the $corner timing model"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}

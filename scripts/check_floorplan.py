@@ -24,7 +24,7 @@ LEVELS = {
     },
 }
 UTILIZATION_TOLERANCE = 0.05
-TRACK_PITCH = {"M5": 0.048, "M6": 0.064}
+RESERVED_LAYERS = ("M5", "M6")
 SNAP = 1e-6
 
 
@@ -71,6 +71,88 @@ def microns(block, value):
 
 def layer_number(name):
     return int(name[1:]) if re.fullmatch(r"M\d", name) else 0
+
+
+def reserved_centres(low, high, first, spacing, half):
+    """Reserved track centres from first, every spacing, that fit between low and high"""
+    centres = []
+    centre = first
+    while centre + half <= high:
+        if centre - half >= low:
+            centres.append(centre)
+        centre += spacing
+    return centres
+
+
+def openings(master, layer, vertical):
+    """Centres of the gaps between a master's obstructions that span it on one layer"""
+    spans = []
+    for box in master.getObstructions():
+        if box.getTechLayer() is None or box.getTechLayer().getName() != layer.getName():
+            continue
+        if vertical and box.yMin() <= 0 and box.yMax() >= master.getHeight():
+            spans.append((box.xMin(), box.xMax()))
+        elif not vertical and box.xMin() <= 0 and box.xMax() >= master.getWidth():
+            spans.append((box.yMin(), box.yMax()))
+    centres = []
+    reach = None
+    for low, high in sorted(spans):
+        if reach is not None and low > reach:
+            centres.append((reach + low) // 2)
+        reach = high if reach is None else max(reach, high)
+    return centres
+
+
+def partition_track_misses(db, block, settings, partition_settings, instances):
+    """Partition reserved tracks off the top's, and top reserved tracks over a partition without an opening"""
+    misses = []
+    count = 0
+    units = block.getDefUnits()
+    die = block.getDieArea()
+    period = int(settings["reserved_track_period"])
+    phase = int(settings["reserved_track_phase"])
+    own_period = int(partition_settings["reserved_track_period"])
+    own_phase = int(partition_settings["reserved_track_phase"])
+    master = instances[0].getMaster()
+    for name in RESERVED_LAYERS:
+        layer = db.getTech().findLayer(name)
+        grid = block.findTrackGrid(layer) if layer else None
+        if grid is None:
+            raise RuntimeError(f"no {name} track grid in the top")
+        vertical = layer.getDirection() == "VERTICAL"
+        half = layer.getWidth() // 2
+
+        # Top's reserved tracks, counted from its die's edge
+        origin, _, step = grid.getGridPatternX(0) if vertical else grid.getGridPatternY(0)
+        low, high = (die.xMin(), die.xMax()) if vertical else (die.yMin(), die.yMax())
+        if (origin - low) % step:
+            raise RuntimeError(f"the top's {name} tracks do not start on its die's edge")
+        spacing = period * step
+        top = set(reserved_centres(low, high, low + phase * step, spacing, half))
+
+        # Partition's reserved tracks on its own die, where its abstract opens the layer
+        pitch = round(float(partition_settings[f"{name.lower()}_pitch"]) * units)
+        size = master.getWidth() if vertical else master.getHeight()
+        own = reserved_centres(0, size, own_phase * pitch, own_period * pitch, half)
+        if openings(master, layer, vertical) != own:
+            raise RuntimeError(f"the {master.getName()} abstract's {name} openings differ from its rule")
+
+        # Both in top coordinates, a mirrored axis counting from the far edge
+        for inst in instances:
+            orient = inst.getOrient()
+            if orient not in ("R0", "MY", "MX", "R180"):
+                raise RuntimeError(f"{inst.getName()} is placed in {orient}, which turns its M5 tracks horizontal")
+            x, y = inst.getLocation()
+            start = x if vertical else y
+            flipped = orient in (("MY", "R180") if vertical else ("MX", "R180"))
+            placed = {start + size - centre if flipped else start + centre for centre in own}
+            across = {centre for centre in top if start + half <= centre <= start + size - half}
+            off = len(placed - top)
+            unopened = len(across - placed)
+            count += off + unopened
+            if off or unopened:
+                misses.append(f"{inst.getName()} {orient} {name} {off} of {len(placed)} off, {unopened} top tracks unopened")
+    return count, misses
 
 
 def check(args):
@@ -153,20 +235,17 @@ def check(args):
                 wrong.append(f"SRAMs {west.getOrient()} and {east.getOrient()}, not MY and R0")
     result.report(not wrong and macros, "macros", f"{len(macros)} macros" + (f", {'; '.join(wrong[:4])}" if wrong else ""))
 
-    # Partition origins on the track grid
+    # Partition reserved tracks on the top's
+    # The partition's own settings sit beside the top's.
     if args.level == "picrite":
-        off = []
-        for inst in macros:
-            if inst.getMaster().getName() != settings.get("partition"):
-                continue
-            x, y = inst.getLocation()
-            period = int(settings["reserved_track_period"])
-            for value, pitch in ((x, period * TRACK_PITCH["M5"]), (y, period * TRACK_PITCH["M6"])):
-                steps = microns(block, value) / pitch
-                if abs(steps - round(steps)) > SNAP:
-                    off.append(f"{inst.getName()} at ({microns(block, x):.3f}, {microns(block, y):.3f})")
-                    break
-        result.report(not off, "origins", "partition origins on the reserved-track period of M5 and M6" + (f", off: {off}" if off else ""))
+        partition = settings["partition"]
+        partition_file = os.path.join(os.path.dirname(args.settings), f"settings_{partition}.tcl")
+        partitions = [inst for inst in macros if inst.getMaster().getName() == partition]
+        if not partitions:
+            raise RuntimeError(f"no {partition} is placed")
+        count, misses = partition_track_misses(db, block, settings, read_settings(partition_file), partitions)
+        result.report(not count, "tracks", f"{count} partition reserved tracks off the top's on M5 and M6 over"
+                      f" {len(partitions)} partitions" + (f", {'; '.join(misses[:4])}" if misses else ""))
 
         # Channels between the partitions
         boxes = {name: block.findInst(name).getBBox() for name in expected["orientations"] if block.findInst(name)}

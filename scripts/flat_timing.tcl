@@ -102,10 +102,35 @@ proc session {mode corner kit_corner result_file} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
   # Annotation
-  set annotation [capture report_parasitic_annotation]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  # A driver whose net reaches no load (a tree builder's dummy load, an unused input port) has nothing
+  # to annotate and is not counted.
+  set annotation [capture report_parasitic_annotation -report_unannotated]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
     error "cannot read the parasitic annotation report:\n$annotation"
   }
+  set unannotated 0
+  set dangling 0
+  set loaded {}
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    # A port's net carries the port's name
+    set driver [get_pins -quiet $name]
+    set net [expr {$driver eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $driver]}]
+    set loads 0
+    if {$net ne ""} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+      incr unannotated
+      lappend loaded $name
+    } else {
+      incr dangling
+    }
+  }
+  set annotation "$unannotated unannotated drivers with loads ([join [lrange $loaded 0 9] {, }]), $dangling without\n$annotation"
 
   # Slack
   set figures [dict create mode $mode corner $corner unannotated $unannotated]

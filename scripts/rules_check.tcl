@@ -105,7 +105,8 @@ proc check {} {
   global pin_access_um dbu
 
   # Find the inputs
-  # RULES_SETTINGS, RULES_SDC and RULES_CLOCK_PORTS override the level's own.
+  # RULES_SETTINGS, RULES_SDC and RULES_CLOCK_PORTS override the level's own,
+  # and RULES_PARTITION_SETTINGS the placed partition's.
   set level [env_or LEVEL ""]
   set database [env_or RULES_DB ""]
   if {$level eq "" || $database eq ""} {
@@ -196,6 +197,154 @@ proc check {} {
       last [lindex $derived end] spacing [expr {$period * $step}]]
     say "reserved tracks: [llength $derived] on $name, read from the obstructions and equal to the rule on the\
       block's grid (pitch [microns $step] um, first at [microns [lindex $derived 0]] um)"
+  }
+
+  # Find the partition's reserved tracks
+  # Both levels count reserved tracks from their own die's edge. The
+  # partition's tracks come from its own rule on its die, and the openings in
+  # its abstract's M5 and M6 obstructions must sit on exactly those tracks.
+  set partition_lines {}
+  set placed_partitions {}
+  set partition_reserved {}
+  if {$partition ne ""} {
+    set partition_file [env_or RULES_PARTITION_SETTINGS flow/settings_$partition.tcl]
+    if {![file readable $partition_file]} {
+      error "cannot read $partition_file"
+    }
+    set partition_settings [read_settings $partition_file]
+    set partition_period [setting $partition_settings reserved_track_period]
+    set partition_phase [setting $partition_settings reserved_track_phase]
+    if {[setting $partition_settings strap_layers] ne $reserved_layers} {
+      error "$partition reserves tracks on [setting $partition_settings strap_layers], the top on $reserved_layers"
+    }
+    set master [[ord::get_db] findMaster $partition]
+    if {$master eq "NULL"} {
+      error "no $partition master in $database"
+    }
+    set master_width [$master getWidth]
+    set master_height [$master getHeight]
+    foreach name $reserved_layers {
+      set layer [$tech findLayer $name]
+      set vertical [dict get $reserved $layer vertical]
+      set pitch [expr {round([setting $partition_settings [string tolower $name]_pitch] * $dbu)}]
+      set size [expr {$vertical ? $master_width : $master_height}]
+      set half [expr {[$layer getWidth] / 2}]
+      set centres {}
+      for {set centre [expr {$partition_phase * $pitch}]} {$centre + $half <= $size} {incr centre [expr {$partition_period * $pitch}]} {
+        if {$centre - $half >= 0} {
+          lappend centres $centre
+        }
+      }
+
+      # Read the openings
+      set spans {}
+      foreach box [$master getObstructions] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$vertical && [$box yMin] <= 0 && [$box yMax] >= $master_height} {
+          lappend spans [list [$box xMin] [$box xMax]]
+        } elseif {!$vertical && [$box xMin] <= 0 && [$box xMax] >= $master_width} {
+          lappend spans [list [$box yMin] [$box yMax]]
+        }
+      }
+      set openings {}
+      set reach {}
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {$reach ne "" && $low > $reach} {
+          lappend openings [expr {($reach + $low) / 2}]
+        }
+        set reach [expr {$reach eq "" ? $high : max($reach, $high)}]
+      }
+      if {![llength $openings]} {
+        error "the $partition abstract has no openings in its $name obstructions"
+      }
+      if {$openings ne $centres} {
+        set extra [lmap centre $openings {expr {$centre in $centres ? [continue] : [microns $centre]}}]
+        set missing [lmap centre $centres {expr {$centre in $openings ? [continue] : [microns $centre]}}]
+        error "the $partition abstract's $name openings differ from its rule: [llength $missing] tracks without\
+          one (first [lrange $missing 0 4]), [llength $extra] off the rule (first [lrange $extra 0 4])"
+      }
+      dict set partition_reserved $layer $centres
+      say "$partition reserved tracks: [llength $centres] on $name, from its rule on its [microns $master_width] x\
+        [microns $master_height] um die and equal to its abstract's openings"
+    }
+
+    # Find the placed partitions
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] eq $master} {
+        lappend placed_partitions $inst
+      }
+    }
+    set names [lmap inst $placed_partitions {$inst getName}]
+    if {[dict exists $settings partition_instances]} {
+      foreach name [dict get $settings partition_instances] {
+        if {$name ni $names} {
+          error "$name is not an instance of $partition in the block"
+        }
+      }
+    }
+    if {![llength $placed_partitions]} {
+      error "the block places no $partition"
+    }
+  }
+
+  # Check the partitions' reserved tracks in top coordinates
+  # A mirrored axis counts from the far edge. MY keeps M6, MX keeps M5.
+  set partition_count 0
+  set partition_checked 0
+  foreach inst $placed_partitions {
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY MX R180}} {
+      error "[$inst getName] is placed in $orient, which turns its M5 tracks horizontal"
+    }
+    lassign [$inst getLocation] x y
+    set counts {}
+    dict for {layer centres} $partition_reserved {
+      set top [dict get $reserved $layer]
+      set spacing [dict get $top spacing]
+      set first [dict get $top first]
+      set last [dict get $top last]
+      set half [expr {[$layer getWidth] / 2}]
+      if {[dict get $top vertical]} {
+        lassign [list $x $master_width [expr {$orient in {MY R180}}]] origin size flipped
+      } else {
+        lassign [list $y $master_height [expr {$orient in {MX R180}}]] origin size flipped
+      }
+      set placed {}
+      foreach centre $centres {
+        dict set placed [expr {$flipped ? $origin + $size - $centre : $origin + $centre}] 1
+      }
+      set off [lmap centre [dict keys $placed] \
+        {expr {$centre >= $first && $centre <= $last && ($centre - $first) % $spacing == 0 ? [continue] : $centre}}]
+      set crossing 0
+      set unopened 0
+      set index [expr {max(0, int(ceil(double($origin + $half - $first) / $spacing)))}]
+      for {set centre [expr {$first + $index * $spacing}]} {$centre <= min($last, $origin + $size - $half)} {incr centre $spacing} {
+        incr crossing
+        if {![dict exists $placed $centre]} {
+          incr unopened
+        }
+      }
+      incr partition_count [expr {[llength $off] + $unopened}]
+      incr partition_checked [dict size $placed]
+      lappend counts "[expr {[dict size $placed] - [llength $off]}] of [dict size $placed] on [dict get $top name]"
+      if {[llength $off] || $unopened} {
+        set where ""
+        if {[llength $off]} {
+          set shift [expr {([lindex $off 0] - $first) % $spacing}]
+          if {2 * $shift > $spacing} {
+            set shift [expr {$shift - $spacing}]
+          }
+          set where " (first at [microns [lindex $off 0]] um, [microns $shift] um from the nearest)"
+        }
+        lappend partition_lines [format "%-12s %-4s %-3s %d of %d partition tracks off the top's%s, %d of %d top\
+          tracks across it with no opening" [$inst getName] $orient [dict get $top name] [llength $off] \
+          [dict size $placed] $where $unopened $crossing]
+      }
+    }
+    say "[$inst getName] $orient at ([microns $x], [microns $y]): reserved tracks on the top's [join $counts {, }]"
   }
 
   # Find the clock ports
@@ -481,11 +630,17 @@ proc check {} {
   } else {
     puts "\nSignal wires on reserved tracks\n  not checked: $not_routed"
   }
+  if {$partition eq ""} {
+    puts "\nPartition reserved tracks off the top's\n  none placed at this level"
+  } else {
+    report_section "Partition reserved tracks off the top's" $partition_lines $partition_count \
+      " over [llength $placed_partitions] instances of $partition ($partition_checked partition tracks)"
+  }
   puts ""
   if {$not_routed ne ""} {
     error "$not_routed, so the clock layers and reserved tracks were not checked"
   }
-  return [list $clock_count $padding_count $reserved_count]
+  return [list $clock_count $padding_count $reserved_count $partition_count]
 }
 
 if {[catch {check} counts]} {
@@ -493,9 +648,10 @@ if {[catch {check} counts]} {
   say "FAIL"
   exit 1
 }
-lassign $counts clock_count padding_count reserved_count
-set summary "clock segments $clock_count, unpadded cells $padding_count, reserved-track wires $reserved_count"
-if {$clock_count || $padding_count || $reserved_count} {
+lassign $counts clock_count padding_count reserved_count partition_count
+set summary "clock segments $clock_count, unpadded cells $padding_count, reserved-track wires $reserved_count,\
+  misaligned partition tracks $partition_count"
+if {$clock_count || $padding_count || $reserved_count || $partition_count} {
   say "FAIL $summary"
   exit 1
 }

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Full build and sign-off
+# Rebuilds both levels to GDS, runs the sign-off command on each, then the
+# project's own checks. Every step runs even after a failure, so one run
+# shows every miss, and the run ends with a count. A step whose prerequisite
+# failed counts as failed. Takes hours; CI does not run it.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff
+threads=${NUM_THREADS:-8}
+jobs=${SIGNOFF_JOBS:-8}
+partition_eco=${PARTITION_ECO:-0}
+top_eco=${TOP_ECO:-0}
+passed=0
+failed=0
+declare -A result
+
+step() {
+  local name=$1
+  shift
+  local needs=${NEEDS:-}
+  for need in $needs; do
+    if [[ ${result[$need]:-fail} != pass ]]; then
+      echo "== $name: not run, $need failed"
+      result[$name]=fail
+      failed=$((failed + 1))
+      return
+    fi
+  done
+  echo "== $name ($(date +%H:%M))"
+  if "$@"; then
+    result[$name]=pass
+    passed=$((passed + 1))
+  else
+    echo "== $name: FAILED"
+    result[$name]=fail
+    failed=$((failed + 1))
+  fi
+}
+
+# Pass when the sign-off report's verdict is PASS
+verdict() {
+  local config=$1 folder=$2
+  signoff run "$config" -j "$jobs" --out "$folder" | tee "$folder.log" | tail -3
+  grep -q "^SIGNOFF PASS" "$folder.log"
+}
+
+mkdir -p $out
+
+# Partition to GDS and its hand-off views
+step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads ECO=$partition_eco
+
+# Top to GDS on the routed partition's abstract
+NEEDS=partition_build step top_build make abstract final LEVEL=picrite NUM_THREADS=$threads ECO=$top_eco \
+  PARTITION_DB=build/picrite_cluster/6_final.odb
+
+# Sign-off of each level
+NEEDS=partition_build step signoff_partition verdict signoff/picrite_cluster.toml $out/picrite_cluster
+NEEDS=top_build step signoff_top verdict signoff/picrite.toml $out/picrite
+
+# Own checks
+NEEDS=top_build step flat_timing make flat LEVEL=picrite
+NEEDS=partition_build step scan_shift_partition scripts/scan_shift_sim.sh --level picrite_cluster \
+  --netlist build/picrite_cluster/6_final.odb --work $out/scan_picrite_cluster
+NEEDS=top_build step scan_shift_top scripts/scan_shift_sim.sh --level picrite \
+  --netlist build/picrite/6_final.odb --partition-netlist build/picrite_cluster/6_final.odb \
+  --work $out/scan_picrite
+step reset_sim scripts/reset_sim.sh
+NEEDS="partition_build top_build" step targets python3 scripts/targets.py \
+  --partition-db build/picrite_cluster/6_final.odb --top-db build/picrite/6_final.odb \
+  --report $out/picrite/report.json
+
+echo "signoff: $passed passed, $failed failed"
+((failed == 0))
