@@ -74,7 +74,8 @@
       "+test=core_reset",
       "+test=apb",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

@@ -118,8 +118,8 @@ if {$mode eq "shift"} {
 }
 
 # Resets
-# rst_n and presetn assert asynchronously and are released through their own two-flop synchronizers, so
-# they carry no hold check. Their input delays only name a clock, without a reference pin whose latency
+# rst_n and presetn assert asynchronously and enter their own reset synchronizers, which retime both edges
+# onto the clock, so they carry no hold check. Their input delays only name a clock, without a reference pin whose latency
 # would count into the bound. The bound of one core period replaces the setup check and keeps each input
 # close to its synchronizer.
 set_input_delay -clock clk 0 [get_ports rst_n]

@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each row
 below is one failing case, the fix now in the plan and the interface
-document, and the run that covers it. The runs are the testbench runs of
-``tb/picrite_tb.sv`` (named by their plusargs) and the flow and sign-off runs
-recorded in ``runs/``.
+document, and the run that covers it. Rows R12 to R17 come from a second
+review of the plan, made after the RTL was written. Each of its cases was
+turned into a directed test or check and run on the design. The runs are the
+testbench runs of ``tb/picrite_tb.sv`` (named by their plusargs) and the flow
+and sign-off runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,84 @@ recorded in ``runs/``.
      - ``scripts/targets.py`` for utilization (47.98% on the placed
        partition) and ``scripts/flat_timing.tcl`` for insertion and skew
        through the hierarchy, which has not run on routed databases yet.
+   * - R12
+     - N has C0 to C2.r1 and C1 to C2.r2 (``kw`` = 1). M reads r1 in C2 and
+       is held in E by that freeze. If its operand kept the value bypassed
+       at the first cycle of the step, the input register would offer only
+       r2 when M finally advances, and M would compute with the old r1.
+     - serious
+     - None needed. In a cycle without an advance in which the destination
+       input register holds a transfer, every operand register reloads its
+       own bypassed value (plan, register file), so each serialized write
+       reaches the held bundle.
+     - ``+test=review``: readers of each written register in N+3 to N+5
+       through the ALU, MAC and store data, with ``kw`` of 1 and 2, back to
+       back and with gaps. N+4, held in the lengthened step, reads the new
+       value in every operand.
+   * - R13
+     - A load's SRAM output is valid in a freeze cycle, and a DMA read of
+       the same SRAM waiting in its slot is performed in that cycle. If the
+       load took the SRAM output at the later advance, it would write the
+       DMA word. The coefficient read of a MAC bundle has the same hazard.
+     - serious
+     - None needed. The load capture register and the hub's coefficient
+       capture register take the SRAM output in the cycle after the read
+       whatever the advance does, and the later advance takes the capture
+       register.
+     - ``+test=review``: the DMA request swept around a load and a MULC
+       bundle, held by escalation, RGET and remote-write conflicts and
+       bundle gaps, with 195 sweep points at which the DMA read was
+       performed in the held cycle.
+   * - R14
+     - The sequencer lowers ``bundle_valid`` after a compare to wait for its
+       flag. The datapath advances only when a bundle is accepted, so the
+       flag never comes and both sides wait. A final store or RGET is never
+       performed.
+     - serious
+     - The interface document states the number of later bundles each event
+       needs (three for a store, five for a flag, six for every result) and
+       that the sequencer sends NOP bundles to drain the pipeline.
+     - ``+test=review``: no strobe during idle gaps, the strobe exactly after
+       the fifth NOP, and a store and an RGET followed by two, three and
+       five NOPs with gaps.
+   * - R15
+     - N has C0 to C2.r1 and C1 to C2.r2; M, in D in the step in which N's
+       writes land, has C0 and C3 RGET C2.r2. If the serves started before
+       the second write landed, the two requesters would see different
+       values of r2.
+     - serious
+     - None needed. The step control lands the remote writes in the first
+       ``kw`` cycles and serves the RGETs after them, and the step lasts
+       ``kw + kr`` extra cycles (plan, positions and steps).
+     - ``+test=review``: both requesters read the new r2, ``seq_stall`` is
+       high for exactly the ``kw + kr`` freeze cycles, with variants at
+       ``kw`` = ``kr`` = 2 and RGETs one bundle earlier and later.
+   * - R16
+     - ``rst_n`` falls just before a ``clk`` edge. The synchronizer output
+       asserts between edges, and the hub's reset register, the partitions'
+       ``core_reset`` registers and the port registers sample it at one
+       edge, so one can take it while another misses it. A DMA request is
+       then accepted while the logic behind the port is in reset.
+     - serious
+     - Each reset synchronizer has two more flip-flops without reset, so
+       the reset request changes only at clock edges before it fans out.
+       Every reset edge moves two cycles later.
+     - ``scripts/reset_sim.sh``: the edge check drops and raises ``rst_n``
+       and ``presetn`` at 14 offsets and checks that each request changes
+       only at a clock edge and that no port is open while the logic is in
+       reset. It fails on the former structure
+       (``tests/cases/reset_edge_bad.sh``).
+   * - R17
+     - A partition origin on the top's M5 track grid but one track off a
+       multiple of four puts that partition's reserved tracks one track off
+       the block-wide ones. Both levels' rules checks still pass, but the
+       SoC's routes over that partition are blocked.
+     - serious
+     - None needed in the floorplan, which already snaps every origin to four
+       M5 pitches in x and twelve M6 pitches in y, and the C1 copy in MY
+       keeps its pattern. The rule is now stated in the plan, and the top's
+       rules check maps every partition's reserved tracks into top
+       coordinates and counts those that miss a top reserved track.
+     - ``scripts/rules_check.tcl`` at the top: a small top with one
+       partition shifted by one M5 and one M6 track fails with 180
+       misaligned tracks (``tests/cases/rules_bad.sh``).

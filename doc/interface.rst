@@ -294,6 +294,31 @@ the producer's ALU result register (cycle 5 to cycle 8), against the
 specification's bound of 5. An RGET value is in bank B from cycle 7, against
 the bound of 8 cycles from issue.
 
+Gaps in the bundle stream
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The datapath advances only when a bundle moves from B0 into B1. While no
+bundle is accepted, every bundle in flight keeps its position and the
+latencies above, counted in bundles, stay exact. Bundle N moves from position
+k to position k+1 (k of 1 or more) at the advance that takes bundle N+k into
+B1, so each event of bundle N needs this many later bundles:
+
+============================================================ =============
+Event of bundle N                                            Later bundles
+============================================================ =============
+store performed in the data memory                           3
+LD or RGET result written to bank B                          5
+``seq_flag_valid`` strobe with the bundle's flags            5
+MAC write to bank B                                          6
+remote write in the destination's input register             6
+============================================================ =============
+
+A sequencer that waits for the flags of bundle N must send five more bundles,
+NOP bundles if it has nothing else to issue. Before it goes idle it must send
+six NOP bundles, so that every result, store and remote write of the last
+bundle is complete. Until a store has been performed, a DMA read of the same
+word returns the old data.
+
 Flags
 ~~~~~
 
@@ -440,19 +465,26 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` is synchronized into ``clk``. The core reset takes effect at the
-first ``clk`` edge after the synchronizer output asserts, edge E1:
+``rst_n`` is synchronized into ``clk``, and the core reset acts only at
+``clk`` edges, when it is asserted as well as when it is released. Counting
+the first ``clk`` edge after a change of ``rst_n`` as the first, the core
+reset acts at these edges:
 
-* at E1 the ports close: ``seq_stall`` goes high and ``dma_req_ready`` goes
-  low, so no bundle and no DMA request is accepted from then on;
-* at E2, the next edge, the logic behind the ports is reset.
+===== ============================= ============================================
+Event ``clk`` edge                  Effect
+===== ============================= ============================================
+E1    third after ``rst_n`` falls   The ports close: ``seq_stall`` goes high and
+                                    ``dma_req_ready`` goes low, so no bundle and
+                                    no DMA request is accepted from then on.
+E2    fourth after ``rst_n`` falls  The logic behind the ports is reset.
+R1    fifth after ``rst_n`` rises   The logic leaves reset.
+R2    sixth after ``rst_n`` rises   The ports open again.
+===== ============================= ============================================
 
-On release, with the synchronizer output deasserting before edge R1:
-
-* at R1 the logic leaves reset;
-* at R2 the ports open again.
-
-An access in the first cycle in which a port is open is taken normally.
+If ``rst_n`` changes within the setup and hold window of a ``clk`` edge, that
+edge may not count, and the events that follow the change come one edge
+later. An access in the first cycle in which a port is open is taken
+normally.
 
 The core reset clears: the input buffer, every pipeline position (no bundle
 held), the freeze control, ``seq_flag`` and ``seq_flag_valid``, the
@@ -474,9 +506,11 @@ APB reset
 ~~~~~~~~~
 
 ``presetn`` is synchronized into ``pclk`` and resets the APB domain alone.
-Start the first access no earlier than the second ``pclk`` edge after
+The APB logic is reset at the third ``pclk`` edge after ``presetn`` falls.
+Start the first access no earlier than the fourth ``pclk`` edge after
 ``presetn`` rises, because the synchronizer releases the APB logic at that
-edge. The reset clears the APB state machine, SCRATCH, and the ``pclk``
+edge. As for ``rst_n``, a change close to an edge can make both edges one
+later. The reset clears the APB state machine, SCRATCH, and the ``pclk``
 side of the crossing. An
 access in progress is abandoned. A core-domain write whose request has reached
 the core domain is performed; one that has not is lost. The core domain keeps

@@ -41,7 +41,9 @@ P7       destination input register of a remote write                   cluster
 ======== ============================================================== =========
 
 Without stalls, a bundle accepted at the end of cycle 0 is at position ``Pk``
-in cycle ``k+1``.
+in cycle ``k+1``. Because every advance takes a new bundle out of B0, the
+pipeline does not drain when bundles stop. The sequencer sends NOP bundles
+instead, as many as the interface document gives for the result it waits for.
 
 The step and freeze control in the top decides, one cycle ahead, whether the
 next cycle ends in an advance. It sends the decision to a register in the hub
@@ -211,19 +213,31 @@ the bound given in the interface document.
 Resets
 ------
 
-``rst_n`` enters a two-flop reset synchronizer (asynchronous assertion,
-synchronous release) in the ``clk`` domain, and ``presetn`` one in the
-``pclk`` domain. These four flip-flops are the only ones with an asynchronous
-reset. ``scan_mode`` holds both synchronized resets inactive.
+``rst_n`` enters a reset synchronizer in the ``clk`` domain, and ``presetn``
+one in the ``pclk`` domain. Each synchronizer has four flip-flops in a row.
+The first two assert at once when the reset input falls and release on the
+second edge after it rises. The last two have no reset and retime the
+assertion onto the clock. The third can go metastable when the reset asserts
+and is given a full cycle to settle. The first two stages of both
+synchronizers are the only flip-flops with an asynchronous reset.
+``scan_mode`` acts after the last stage and holds both synchronized resets
+inactive.
+
+The reset request is therefore synchronous in assertion as well as in release
+before it fans out. This matters because several registers sample it at the
+same edge, and a request that changed just before that edge could be taken by
+one register and missed by another, which would leave a port open for a
+cycle while the logic behind it is in reset. The retiming delays both the
+assertion and the release by two cycles.
 
 The core reset request is the inverted synchronizer output. It is registered
 at the same edge in the hub and at each partition's boundary (``core_reset``),
 and that register is the synchronous reset of the logic behind it. The port
 close register takes the request or the hub's reset register, so it closes
 the ports at the same edge as the reset register is set, and opens them one
-edge after the reset register clears. This gives the order in the interface
-document: ports close at E1, logic reset at E2, logic leaves reset at R1,
-ports open at R2.
+edge after the reset register clears. The DMA ready register is closed by the
+same signal. This gives the order in the interface document: ports close at
+E1, logic reset at E2, logic leaves reset at R1, ports open at R2.
 
 The DMA request and response buffers are not cleared by the core reset
 directly. While the reset is held, every request still in them is answered
@@ -281,10 +295,14 @@ sequencer pins sit on the notch's west and south edges in the sequencer pin
 order, ``flow/picrite.pins``.
 
 Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power
-only. Partition origins lie on the top's M5 and M6 track grid, a partition's
-width is a whole number of four M5 pitches, and its reserved M5 tracks are
-symmetric about its vertical centre line, so the MY copy keeps them on the
-block-wide grid.
+only. Both levels count their reserved tracks from their own die's corner, so
+a partition origin must lie a multiple of four M5 pitches (0.192 um) in x and
+four M6 pitches (0.256 um) in y from the top's die corner, and the top's rules
+check fails on any partition reserved track that misses a top reserved track.
+The top snaps the origins to 0.192 um and 0.768 um, which also keeps the
+partitions' M4 pins on the top's tracks. A partition's width is a whole number
+of four M5 pitches, and its reserved M5 tracks are symmetric about its vertical
+centre line, so the MY copy keeps them on the block-wide grid.
 
 Manufacturability rules
 -----------------------

@@ -18,6 +18,14 @@ read_sdc $::env(SDC_FILE)
 # Swap to scan flops
 source flow/scan_swap.tcl
 
+# Check the reset synchronizer stages kept plain
+# A stage that synthesis renamed would be swapped and stitched into a chain without a word.
+foreach name $scan_exclude {
+  if {$name ni $kept} {
+    error "scan: no plain flop $name, so scan_exclude misses a reset synchronizer stage"
+  }
+}
+
 # Make the die
 # The die is one polygon with the notch cut out, so rows, placement and routing stop at the notch.
 set block [ord::get_db_block]

@@ -53,6 +53,7 @@ NEEDS=synth_top step early_top signoff run signoff/picrite.toml --early build/pi
 step floorplan_case make check_floorplan_case
 step reset_sim scripts/reset_sim.sh
 step reset_case tests/cases/reset_bad.sh
+step reset_edge_case tests/cases/reset_edge_bad.sh
 step log_check_case tests/cases/stage_log_bad.sh
 step targets_case tests/cases/targets_bad.sh
 

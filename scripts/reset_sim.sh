@@ -30,7 +30,8 @@ design=${design:-design.json}
 work=${work:-build/checks/reset}
 [[ -d $rtl_dir ]] || fail "no RTL directory $rtl_dir"
 
-testbench=tests/reset/picrite_reset_tb.sv
+bench_dir=tests/reset
+benches=(picrite_reset_tb picrite_reset_edge_tb)
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 seq_model=$kit/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 seq_lib=$kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
@@ -40,8 +41,11 @@ macros=(fakeram7_256x32 fakeram_256x128)
 for tool in iverilog vvp yosys python3 timeout; do
   command -v $tool > /dev/null || fail "no $tool on the path"
 done
-for path in "$design" "$testbench" "$seq_model" "$seq_lib"; do
+for path in "$design" "$seq_model" "$seq_lib"; do
   [[ -r $path ]] || fail "cannot read $path"
+done
+for bench in "${benches[@]}"; do
+  [[ -r $bench_dir/$bench.sv ]] || fail "cannot read $bench_dir/$bench.sv"
 done
 for macro in "${macros[@]}"; do
   [[ -r $kit/verilog/$macro.v && -r $kit/lib/NLDM/$macro.lib ]] || fail "no model or Liberty view of $macro in $kit"
@@ -106,11 +110,14 @@ for macro in "${macros[@]}"; do
 done
 
 # Compile the RTL as written
-simulation=$work/picrite_reset_tb.vvp
-rm -f "$simulation"
+# Where Icarus cannot read it, yosys converts it into one flat module, whose
+# escaped names the edge testbench reaches with FLAT_NAMES defined.
+sources=("${files[@]}")
+defines=()
+rm -f "$work"/*.vvp
 echo "reset_sim: compiling the RTL with Icarus $(iverilog -V 2>&1 | head -1 | awk '{print $4}')"
-if iverilog -g2012 -o "$simulation" -s picrite_reset_tb "$testbench" "${files[@]}" "${model_files[@]}" \
-    > "$work/compile_rtl.log" 2>&1; then
+if iverilog -g2012 -o "$work/${benches[0]}.vvp" -s "${benches[0]}" "$bench_dir/${benches[0]}.sv" "${files[@]}" \
+    "${model_files[@]}" > "$work/compile_rtl.log" 2>&1; then
   echo "reset_sim: simulating the RTL as written"
 else
   echo "reset_sim: Icarus cannot read the RTL as written:"
@@ -131,28 +138,48 @@ else
     grep -iE "error|warning" "$work/convert.log" | sed 's/^/  /'
     fail "yosys cannot convert the RTL, see $work/convert.log"
   fi
-  if ! iverilog -g2012 -o "$simulation" -s picrite_reset_tb "$testbench" "$netlist" "${model_files[@]}" \
-      > "$work/compile_netlist.log" 2>&1; then
-    grep -v "$kit_noise" "$work/compile_netlist.log"
-    fail "Icarus cannot compile the converted RTL"
-  fi
+  sources=("$netlist")
+  defines=(-DFLAT_NAMES)
 fi
 
+# Compile the testbenches
+for bench in "${benches[@]}"; do
+  if ! iverilog -g2012 "${defines[@]}" -o "$work/$bench.vvp" -s "$bench" "$bench_dir/$bench.sv" "${sources[@]}" \
+      "${model_files[@]}" > "$work/compile_$bench.log" 2>&1; then
+    grep -v "$kit_noise" "$work/compile_$bench.log"
+    fail "Icarus cannot compile $bench"
+  fi
+  echo "reset_sim: compiled $bench"
+done
+
 # Simulate
-echo "reset_sim: running $simulation"
-timeout 600 vvp -n "$simulation" > "$work/simulation.log" 2>&1
-status=$?
-cat "$work/simulation.log"
-if [[ $status -eq 124 ]]; then
-  fail "the simulation timed out after 600 s"
-elif [[ $status -ne 0 ]]; then
-  fail "vvp exited with status $status"
+failures=()
+for bench in "${benches[@]}"; do
+  echo "reset_sim: running $work/$bench.vvp"
+  log=$work/$bench.log
+  timeout 600 vvp -n "$work/$bench.vvp" > "$log" 2>&1
+  status=$?
+  cat "$log"
+  tag=${bench#picrite_}
+  if [[ $status -eq 124 ]]; then
+    failures+=("$bench timed out after 600 s")
+  elif [[ $status -ne 0 ]]; then
+    failures+=("vvp exited with status $status on $bench")
+  elif grep -q "^$tag: PASS" "$log"; then
+    echo "reset_sim: $bench passed"
+  elif grep -q "^$tag: FAIL" "$log"; then
+    failures+=("$bench failed, see its report above")
+  else
+    failures+=("$bench did not finish")
+  fi
+done
+
+# Report
+for failure in "${failures[@]}"; do
+  echo "reset_sim: $failure"
+done
+if [[ ${#failures[@]} -gt 0 ]]; then
+  fail "${#failures[@]} of ${#benches[@]} testbenches failed"
 fi
-if grep -q "^reset_tb: PASS" "$work/simulation.log"; then
-  echo "reset_sim: PASS"
-  exit 0
-elif grep -q "^reset_tb: FAIL" "$work/simulation.log"; then
-  fail "an output is unknown, see the table above"
-else
-  fail "the testbench did not finish"
-fi
+echo "reset_sim: PASS"
+exit 0

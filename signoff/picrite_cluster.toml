@@ -45,3 +45,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports only"
+
+# The owner cluster field of an RGET steers the hub's read network; the
+# partition takes the whole LSU slot so that every cluster sees one format.
+[[allow]]
+what = "unread_input"
+names = ["slot_lsu[28]", "slot_lsu[29]"]
+reason = "RGET owner cluster (rcl) is decoded in the hub, not in the partition"

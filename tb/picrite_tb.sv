@@ -155,6 +155,13 @@ module picrite_tb;
   dma_req_t dq[$];
   dma_out_t dout[$];
 
+  // Core reset events, in cycles from the one in which rst_n changes. The
+  // synchronizer retimes both edges by two cycles, so the ports close at the
+  // third clk edge after rst_n falls and open at the sixth after it rises.
+  localparam int CLOSED_FROM = 3;
+  localparam int CLEARED_FROM = 4;
+  localparam int OPEN_FROM = 6;
+
   int cyc;
   phase_e phase;
   int rst_cycle;
@@ -167,6 +174,7 @@ module picrite_tb;
   int acc_cycle[int];
   int pres_cycle[int];
   logic [3:0] dut_flags[int];
+  int flag_cycle[int];
   int present_since;
   int next_flag_idx;
   logic [3:0] last_flag;
@@ -182,6 +190,30 @@ module picrite_tb;
   int dma_halves_unknown;
 
   int dma_error_responses;
+
+  // Port history for the directed sequences: seq_stall by cycle, the first
+  // cycle of each step that does not end in an advance, and every response
+  bit stall_at[int];
+
+  typedef struct {
+    int cycle;
+    string cause;
+    int d_idx;
+    int m_idx;
+  } held_step_t;
+
+  held_step_t held_steps[$];
+
+  typedef struct {
+    logic [10:0] addr;
+    bit write;
+    bit error;
+    logic [63:0] rdata;
+    int acc_cycle;
+    int rsp_cycle;
+  } dma_seen_t;
+
+  dma_seen_t dma_seen[$];
 
   // Counts since the last core reset, for the APB counters
   int cnt_bundles;
@@ -220,6 +252,7 @@ module picrite_tb;
     acc_cycle.delete();
     pres_cycle.delete();
     dut_flags.delete();
+    flag_cycle.delete();
     present_since = -1;
   endfunction
 
@@ -244,10 +277,23 @@ module picrite_tb;
   task automatic check_core_run(bit o_stall, bit o_fv, logic [3:0] o_flag);
     int idx;
     if (have_prev) begin
+      held_step_t h;
+      bit step_start, conflict, empty;
+      step_start = timing.d == 0;
+      conflict = timing.d < timing.work();
+      empty = timing.b0.size() == 0;
+      h.cycle = cyc - 1;
+      h.d_idx = timing.pos[2].valid ? timing.pos[2].idx : -1;
+      h.m_idx = timing.pos[4].valid ? timing.pos[4].idx : -1;
       timing.cycle(p_stall, p_fv, p_acc, p_entry, o_fv, p_esc_ok);
       if (timing.errors != timing_errors_seen) begin
         timing_errors_seen = timing.errors;
         fail(timing.last_error);
+      end
+      // log the first cycle of a step held by a freeze or an empty B0
+      if (step_start && !timing.last_adv) begin
+        h.cause = conflict ? "conflict" : (empty ? "missing bundle" : "escalation");
+        held_steps.push_back(h);
       end
     end
     if (o_fv) begin
@@ -259,6 +305,7 @@ module picrite_tb;
           fail($sformatf("flag strobe for bundle %0d, expected bundle %0d", idx, next_flag_idx));
         next_flag_idx = idx + 1;
         dut_flags[idx] = o_flag;
+        flag_cycle[idx] = cyc;
         if (!model.flags_ready(idx)) begin
           fail($sformatf("flag strobe for bundle %0d before the model executed it", idx));
         end else if (((o_flag ^ model.hist[idx].flags) & model.hist[idx].flags_known) != 0) begin
@@ -290,6 +337,8 @@ module picrite_tb;
     e = dout.pop_front();
     resp_count++;
     cnt_beats++;
+    dma_seen.push_back('{addr: e.r.addr, write: e.r.write, error: o_rsp_error, rdata: o_rsp_rdata,
+                        acc_cycle: e.acc_cycle, rsp_cycle: cyc});
     if (o_rsp_error) begin
       dma_error_responses++;
       if (!e.reset_hit) fail($sformatf("DMA error response to addr %03x outside a core reset", e.r.addr));
@@ -342,18 +391,19 @@ module picrite_tb;
 
       // ports closed while the core reset is in force
       if (phase != PH_RUN && cyc < open_cycle) begin
-        if (cyc >= rst_cycle + 1 && rst_cycle >= 0) begin
+        if (cyc >= rst_cycle + CLOSED_FROM && rst_cycle >= 0) begin
           if (o_stall !== 1'b1) fail("seq_stall low while the core reset closes the ports");
           if (o_ready !== 1'b0) fail("dma_req_ready high while the core reset closes the ports");
         end
-        if (cyc >= rst_cycle + 2 && rst_cycle >= 0) begin
+        if (cyc >= rst_cycle + CLEARED_FROM && rst_cycle >= 0) begin
           if (o_fv !== 1'b0) fail("seq_flag_valid high after the core reset");
           if (o_flag !== 4'h0) fail("seq_flag not cleared by the core reset");
         end
-        if (phase == PH_RESET && cyc == rst_cycle + 1) begin
+        if (phase == PH_RESET && cyc == rst_cycle + CLOSED_FROM) begin
           model.core_reset();
           restart_core_checks();
         end
+        if (phase == PH_RESET && cyc == rst_cycle + CLEARED_FROM) count_reset();
       end
       if (phase != PH_RUN && cyc == open_cycle) begin
         if (o_stall !== 1'b0) fail("seq_stall still high in the first cycle after the ports open");
@@ -372,6 +422,7 @@ module picrite_tb;
 
       if (phase == PH_RUN) begin
         check_core_run(o_stall, o_fv, o_flag);
+        stall_at[cyc] = o_stall;
         if (o_stall) cnt_stalls++;
         if (scan_out !== 20'd0) fail("scan_out not zero in functional mode");
       end
@@ -432,7 +483,7 @@ module picrite_tb;
           e.r = dq.pop_front();
           e.acc_cycle = cyc;
           e.ready_low = !dma_rsp_ready;
-          e.reset_hit = 0;
+          e.reset_hit = (phase == PH_RESET);
           dout.push_back(e);
           esc_ok = 1;
           if (rst_on_dma_accept) begin
@@ -452,19 +503,18 @@ module picrite_tb;
         open_cycle = 1 << 30;
         phase = PH_RESET;
         foreach (dout[i]) dout[i].reset_hit = 1;
-        count_reset();
         begin
-          string at_e1;
-          at_e1 = "";
-          if (acc) at_e1 = {at_e1, ", a bundle accepted at E1"};
-          if (dout.size() > 0 && dout[dout.size()-1].acc_cycle == cyc) at_e1 = {at_e1, ", a DMA request accepted at E1"};
-          note($sformatf("rst_n asserted, %0d DMA requests outstanding%s", dout.size(), at_e1));
+          string at_fall;
+          at_fall = "";
+          if (acc) at_fall = {at_fall, ", a bundle accepted in the same cycle"};
+          if (dout.size() > 0 && dout[dout.size()-1].acc_cycle == cyc) at_fall = {at_fall, ", a DMA request accepted in the same cycle"};
+          note($sformatf("rst_n asserted, %0d DMA requests outstanding%s", dout.size(), at_fall));
         end
       end
       if (rel_request) begin
         rel_request = 0;
         rst_n = 1'b1;
-        open_cycle = cyc + 4;
+        open_cycle = cyc + OPEN_FROM;
         note("rst_n released");
       end
 
@@ -716,9 +766,9 @@ module picrite_tb;
     rst_cycle = 1;
     repeat (4) @(negedge pclk);
     presetn = 1'b1;
-    // the APB logic leaves reset two pclk edges after presetn rises, and a
-    // setup phase sampled at either edge is lost
-    repeat (2) @(negedge pclk);
+    // the APB logic leaves reset four pclk edges after presetn rises, and a
+    // setup phase sampled at any of them is lost
+    repeat (4) @(negedge pclk);
     while (cyc < 24) @(negedge clk);
     rel_request = 1;
     while (phase != PH_RUN) @(negedge clk);
@@ -1517,6 +1567,7 @@ module picrite_tb;
     bq.delete();
     dq.delete();
     // the first bundle and DMA access wait at the closed ports
+    while (cyc < rst_cycle + CLOSED_FROM) @(negedge clk);
     b = nop_bundle();
     for (int c = 0; c < 4; c++) set_alu(b, c, alu_slot(ALU_MOVI, 0, 0, 0, 16'h1000 * c + offset));
     send(b);
@@ -1748,9 +1799,9 @@ module picrite_tb;
     presetn = 1'b0;
     repeat (3) @(negedge pclk);
     presetn = 1'b1;
-    // the synchronizer releases after two pclk edges; the setup phase is
+    // the synchronizer releases after four pclk edges; the setup phase is
     // presented in the first cycle after that
-    @(negedge pclk);
+    repeat (3) @(negedge pclk);
     apb_expect(APB_CTRL_ADDR, 32'h1);
     apb_expect(APB_SCRATCH_ADDR, 32'h0);
     apb_expect(APB_ID_ADDR, APB_ID);
@@ -1789,6 +1840,599 @@ module picrite_tb;
     init_registers();
     flush();
     apb_reset_alone();
+  endtask
+
+  // review: operands held by remote-write freezes, SRAM outputs held by
+  // freezes, drains by NOP bundles, and write and RGET freezes in one step
+
+  int review_errors;
+
+  task automatic review_begin(string name);
+    review_errors = errors;
+    note({"review: ", name});
+  endtask
+
+  task automatic review_end(string name);
+    if (errors == review_errors) note($sformatf("review: %s passed", name));
+    else note($sformatf("review: %s FAILED, %0d mismatches", name, errors - review_errors));
+  endtask
+
+  typedef struct {
+    int c;
+    int word;
+    logic [31:0] value;
+    string what;
+  } word_check_t;
+
+  word_check_t word_checks[$];
+
+  task automatic expect_word(int c, int word, logic [31:0] value, string what);
+    word_checks.push_back('{c: c, word: word, value: value, what: what});
+  endtask
+
+  // Read back every expected word by DMA, with the core idle
+  task automatic check_words();
+    int first, wrong;
+    logic [31:0] got;
+    dma_seen_t r;
+    dma_wait();
+    first = dma_seen.size();
+    foreach (word_checks[i]) dma_read(cluster_addr(word_checks[i].c, word_checks[i].word / 2));
+    dma_wait();
+    wrong = 0;
+    foreach (word_checks[i]) begin
+      r = dma_seen[first + i];
+      got = (word_checks[i].word % 2) ? r.rdata[63:32] : r.rdata[31:0];
+      if (r.error || got !== word_checks[i].value) begin
+        wrong++;
+        fail($sformatf("%s: C%0d word %0d is %08x, expected %08x", word_checks[i].what, word_checks[i].c,
+                       word_checks[i].word, got, word_checks[i].value));
+      end
+    end
+    note($sformatf("%0d words read back, %0d wrong", word_checks.size(), wrong));
+    word_checks.delete();
+  endtask
+
+  // Response to the one DMA read in flight
+  task automatic dma_read_now(logic [10:0] addr, output dma_seen_t r);
+    int first;
+    dma_wait();
+    first = dma_seen.size();
+    dma_read(addr);
+    dma_wait();
+    r = dma_seen[first];
+  endtask
+
+  // MUL by 0x4000 in both halves leaves each half shifted right by one with
+  // its sign kept
+  function automatic logic [31:0] mul_4000(logic [31:0] v);
+    return {v[31], v[31:17], v[15], v[15:1]};
+  endfunction
+
+  // Old values of C2.r1 to r3 and the values that remote writes bring
+  function automatic logic [31:0] old_value(int seq, int r);
+    return {16'h0bad, 16'h0100 * r[15:0] + seq[15:0]};
+  endfunction
+
+  function automatic logic [31:0] new_value(int seq, int r);
+    return {16'h8000 + 16'h1000 * r[15:0] + 16'h0111 * seq[15:0], 16'h4000 + 16'h0100 * r[15:0] + 16'h0022 * seq[15:0]};
+  endfunction
+
+  // Writer i of bundle N sends its r4 to C2.r(i+1), so C2 sees the writes
+  // land in register order. C2.r7 holds the MAC multiplier.
+  task automatic remote_setup(int seq, int writers[$]);
+    logic [31:0] v[4];
+    for (int r = 1; r <= 3; r++) set_reg_a(r, 0, 0, old_value(seq, r), 0);
+    v = '{0, 0, 0, 0};
+    foreach (writers[i]) v[writers[i]] = new_value(seq, i + 1);
+    set_reg_a(4, v[0], v[1], v[2], v[3]);
+    set_reg_a(7, 0, 0, 32'h4000_4000, 0);
+  endtask
+
+  function automatic void remote_writes(ref bundle_t b, input int writers[$]);
+    foreach (writers[i]) set_alu(b, writers[i], alu_slot(ALU_ADDI, i + 1, 4, 0, 0, 1, 2));
+  endfunction
+
+  // Case 1: readers of C2.r(reg_read) in N+3 to N+5. N+4 is in E while the
+  // writes of N land one a cycle. Each reader adds zero by ALU (into r8 to
+  // r10), multiplies by 0x4000 (bank-B indices 0 to 2) and stores the value.
+  task automatic held_operand(int seq, int writers[$], int reg_read, bit gaps);
+    bundle_t b;
+    logic [31:0] v;
+    int n, kw, cap;
+    kw = writers.size() - 1;
+    cap = 256 + 16 * seq;
+    note($sformatf("review: case 1, kw %0d, readers of r%0d, gaps %0d", kw, reg_read, gaps));
+    remote_setup(seq, writers);
+
+    n = next_send_index();
+    for (int k = 0; k <= 5; k++) begin
+      b = nop_bundle();
+      if (k == 0) remote_writes(b, writers);
+      if (k >= 3) begin
+        set_alu(b, 2, alu_slot(ALU_ADD, 5 + k, reg_read, 63));
+        set_mac(b, 2, mac_slot(MAC_MUL, 1, k - 3, reg_read, 7));
+        set_lsu(b, 2, lsu_slot(LSU_ST, 0, 63, reg_read, cap + k));
+      end
+      send(b);
+      if (gaps) gap(1 + k % 3);
+    end
+
+    // capture the ALU and MAC results
+    repeat (3) send(nop_bundle());
+    for (int k = 3; k <= 5; k++) begin
+      b = nop_bundle();
+      set_lsu(b, 2, lsu_slot(LSU_ST, 0, 63, 5 + k, cap + 5 + k));
+      send(b);
+      b = nop_bundle();
+      set_lsu(b, 2, lsu_slot(LSU_ST, 0, 63, BANK_REGS + k - 3, cap + 8 + k));
+      send(b);
+    end
+    flush();
+
+    // the write is first seen by N+4
+    for (int k = 3; k <= 5; k++) begin
+      v = (k >= 4) ? new_value(seq, reg_read) : old_value(seq, reg_read);
+      expect_word(2, cap + k, v, $sformatf("store data of N+%0d", k));
+      expect_word(2, cap + 5 + k, v, $sformatf("ALU result of N+%0d", k));
+      expect_word(2, cap + 8 + k, mul_4000(v), $sformatf("MAC result of N+%0d", k));
+    end
+    check_words();
+    if (!gaps && flag_cycle[n + 2] - flag_cycle[n + 1] != 1 + kw)
+      fail($sformatf("strobes of N+1 and N+2 in cycles %0d and %0d, expected a step of %0d cycles",
+                     flag_cycle[n + 1], flag_cycle[n + 2], 1 + kw));
+  endtask
+
+  task automatic review_held_operands();
+    int pair[$] = '{0, 1};
+    int three[$] = '{0, 1, 3};
+    int seq;
+    review_begin("case 1, remote writes that land while the reader is held in E");
+    seq = 0;
+    for (int g = 0; g < 2; g++) begin
+      for (int r = 1; r <= 2; r++) held_operand(seq++, pair, r, g);
+      for (int r = 1; r <= 3; r++) held_operand(seq++, three, r, g);
+    end
+    review_end("case 1");
+  endtask
+
+  // Case 2 data
+
+  // C1 rows: the load's word, the DMA read's row and the fillers' row
+  localparam int LOAD_ROW = 100;
+  localparam int DMA_ROW = 101;
+  localparam int FILL_ROW = 102;
+  localparam logic [63:0] LOAD_DATA = 64'h1357_9bdf_2468_ace0;
+  localparam logic [63:0] DMA_DATA = 64'hfedc_ba98_7654_3210;
+  localparam logic [63:0] FILL_DATA = 64'h0f0f_0f0f_f0f0_f0f0;
+
+  // Coefficient bank 1 rows: the MAC bundle's word, the DMA read's word and
+  // the fillers' word. With 0x4000 in both halves of r5, MULC with lanes 2c
+  // and 2c+1 gives cluster c the two lanes shifted right by one.
+  localparam int COEF_BANK = 1;
+  localparam int COEF_MAC_ROW = 200;
+  localparam int COEF_DMA_ROW = 201;
+  localparam int COEF_FILL_ROW = 202;
+  localparam logic [127:0] COEF_MAC_WORD = 128'h8880_7770_6660_5550_4440_3330_2220_1110;
+  localparam logic [127:0] COEF_DMA_WORD = 128'h0123_4567_89ab_cdef_fedc_ba98_7654_3210;
+  localparam logic [127:0] COEF_FILL_WORD = 128'h7f01_7e02_7d03_7c04_7b05_7a06_7906_7807;
+  localparam logic [31:0] COEF_MAC_RESULT[4] = '{32'h1110_0888, 32'h2220_1998, 32'h3330_2aa8, 32'hc440_3bb8};
+
+  // DMA request offsets from the held bundle, in bundles
+  localparam int SWEEP_LO = -11;
+  localparam int SWEEP_HI = 2;
+
+  typedef enum int { HOLD_ESCALATION, HOLD_RGET, HOLD_REMOTE, HOLD_MISSING } hold_cause_e;
+
+  function automatic string hold_name(hold_cause_e cause);
+    case (cause)
+      HOLD_ESCALATION: return "DMA escalation";
+      HOLD_RGET: return "RGET conflict";
+      HOLD_REMOTE: return "remote-write conflict";
+      default: return "missing bundle";
+    endcase
+  endfunction
+
+  function automatic string hold_logged(hold_cause_e cause);
+    case (cause)
+      HOLD_ESCALATION: return "escalation";
+      HOLD_MISSING: return "missing bundle";
+      default: return "conflict";
+    endcase
+  endfunction
+
+  // Request a DMA read once bundle idx has been accepted
+  task automatic dma_read_after(int idx, logic [10:0] addr);
+    fork
+      begin
+        while (!acc_cycle.exists(idx)) @(negedge clk);
+        dma_read(addr);
+      end
+    join_none
+  endtask
+
+  // First held step logged with the given bundle in M (data memory) or D
+  // (coefficient memory)
+  function automatic int find_held(int idx, bit in_d, output held_step_t h);
+    foreach (held_steps[i])
+      if ((in_d ? held_steps[i].d_idx : held_steps[i].m_idx) == idx) begin
+        h = held_steps[i];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // The DMA read is performed in the held step's first cycle when its
+  // response comes the same number of cycles later as in an escalation that
+  // it caused itself
+  task automatic judge_point(string label, hold_cause_e cause, int idx, bit in_d, dma_seen_t r,
+                             inout int delta, inout int hits);
+    held_step_t h;
+    bit logged, found, hit;
+    string held_text, hit_text;
+    logged = find_held(idx, in_d, h);
+    found = logged && h.cause == hold_logged(cause);
+    hit = 0;
+    if (found && cause == HOLD_ESCALATION) begin
+      if (delta < 0) delta = r.rsp_cycle - h.cycle;
+      hit = (r.rsp_cycle - h.cycle == delta);
+    end else if (found) begin
+      hit = (delta >= 0 && r.rsp_cycle - h.cycle == delta);
+    end
+    if (hit) hits++;
+    held_text = logged ? $sformatf("held from cycle %0d (%s)", h.cycle, h.cause) : "not held";
+    hit_text = hit ? ", performed in the held cycle" : "";
+    note($sformatf("%s: DMA accepted in cycle %0d, %s, response in cycle %0d%s", label, r.acc_cycle, held_text,
+                   r.rsp_cycle, hit_text));
+  endtask
+
+  // Conflict slots that hold the step in which they meet for hold cycles:
+  // RGETs of C2.r1 from the requesters, or remote writes to C2.r11
+  function automatic void hold_slots(ref bundle_t b, input hold_cause_e cause, input int hold,
+                                     input int clusters[$]);
+    for (int i = 0; i <= hold; i++) begin
+      if (cause == HOLD_RGET) set_lsu(b, clusters[i], lsu_slot(LSU_RGET, 9, 0, 1, 0, 2));
+      if (cause == HOLD_REMOTE) set_alu(b, clusters[i], alu_slot(ALU_ADDI, 11, 63, 0, 16'h0101 * (i + 1), 1, 2));
+    end
+  endfunction
+
+  // Case 2, data memory: C1 loads in every bundle from one SRAM bank, so the
+  // DMA half for that bank waits in its slot until the load of bundle L has
+  // presented its address and the next cycle is held
+  task automatic held_load(hold_cause_e cause, int hold, int bank, int offset, int cap, inout int delta,
+                           inout int hits);
+    bundle_t b;
+    dma_seen_t r;
+    int first, load_idx, fillers;
+    int requesters[$] = '{0, 2, 3};
+    int writers[$] = '{0, 1, 2, 3};
+    logic [31:0] loaded;
+    fillers = 12;
+    first = next_send_index();
+    load_idx = first + fillers;
+    // start from an empty B0, so that every bundle spends one cycle there
+    gap(3);
+    for (int k = 0; k <= fillers + 7; k++) begin
+      b = nop_bundle();
+      if (k < fillers) set_lsu(b, 1, lsu_slot(LSU_LD, 7, 63, 0, 2 * FILL_ROW + bank));
+      if (k == 0) set_mac(b, 1, mac_slot(MAC_CLR, 1, 6));
+      if (k == fillers - 3 && cause == HOLD_REMOTE) hold_slots(b, cause, hold, writers);
+      if (k == fillers) set_lsu(b, 1, lsu_slot(LSU_LD, 6, 63, 0, 2 * LOAD_ROW + bank));
+      if (k == fillers + 2) begin
+        set_lsu(b, 1, lsu_slot(LSU_ST, 0, 63, BANK_REGS + 6, cap));
+        if (cause == HOLD_RGET) hold_slots(b, cause, hold, requesters);
+      end
+      if (k == fillers + 7) set_lsu(b, 1, lsu_slot(LSU_ST, 0, 63, BANK_REGS + 6, cap + 1));
+      send(b);
+      if (k == fillers + 3 && cause == HOLD_MISSING) gap(hold);
+    end
+    dma_read_after(load_idx + offset - 1, cluster_addr(1, DMA_ROW));
+    wait_bundles();
+    dma_wait();
+
+    r = dma_seen[dma_seen.size() - 1];
+    if (r.addr !== cluster_addr(1, DMA_ROW) || r.error || r.rdata !== DMA_DATA)
+      fail($sformatf("DMA read of C1 row %0d beside a held load returned %016x error %0d, expected %016x",
+                     DMA_ROW, r.rdata, r.error, DMA_DATA));
+    judge_point($sformatf("load bank %0d, %s for %0d, DMA %0d bundles from L", bank, hold_name(cause), hold, offset),
+                cause, load_idx, 0, r, delta, hits);
+    loaded = bank ? LOAD_DATA[63:32] : LOAD_DATA[31:0];
+    expect_word(1, cap, loaded, $sformatf("loaded word by bypass (%s for %0d, offset %0d)", hold_name(cause), hold, offset));
+    expect_word(1, cap + 1, loaded, $sformatf("loaded word in bank B (%s for %0d, offset %0d)", hold_name(cause), hold, offset));
+  endtask
+
+  // Case 2, coefficient memory: every bundle reads coefficient bank 1, so
+  // the DMA read of that bank waits until bundle X has read its word and the
+  // next cycle is held
+  task automatic held_coef(hold_cause_e cause, int hold, int offset, int cap, inout int delta, inout int hits);
+    bundle_t b;
+    dma_seen_t r;
+    int first, mac_idx, fillers;
+    int clusters[$] = '{0, 1, 2, 3};
+    fillers = 12;
+    first = next_send_index();
+    mac_idx = first + fillers;
+    gap(3);
+    for (int k = 0; k <= fillers + 8; k++) begin
+      b = nop_bundle();
+      b.coef = coef_field(1, COEF_BANK, k == fillers ? COEF_MAC_ROW : COEF_FILL_ROW);
+      for (int c = 0; c < 4; c++) begin
+        if (k == 0) set_mac(b, c, mac_slot(MAC_CLR, 1, 5));
+        if (k == fillers) set_mac(b, c, mac_slot(MAC_MULC, 1, 5, 5, 0, 2 * c, 2 * c + 1));
+        if (k == fillers + 8) set_lsu(b, c, lsu_slot(LSU_ST, 0, 63, BANK_REGS + 5, cap));
+      end
+      if (k == fillers - 5 && cause == HOLD_REMOTE) hold_slots(b, cause, hold, clusters);
+      if (k == fillers && cause == HOLD_RGET) hold_slots(b, cause, hold, clusters);
+      send(b);
+      if (k == fillers + 1 && cause == HOLD_MISSING) gap(hold);
+    end
+    dma_read_after(mac_idx + offset - 1, coef_addr(COEF_BANK, COEF_DMA_ROW, 0));
+    wait_bundles();
+    dma_wait();
+
+    r = dma_seen[dma_seen.size() - 1];
+    if (r.addr !== coef_addr(COEF_BANK, COEF_DMA_ROW, 0) || r.error || r.rdata !== COEF_DMA_WORD[63:0])
+      fail($sformatf("DMA read of coefficient row %0d beside a held read returned %016x error %0d, expected %016x",
+                     COEF_DMA_ROW, r.rdata, r.error, COEF_DMA_WORD[63:0]));
+    judge_point($sformatf("coefficients, %s for %0d, DMA %0d bundles from X", hold_name(cause), hold, offset),
+                cause, mac_idx, 1, r, delta, hits);
+    for (int c = 0; c < 4; c++)
+      expect_word(c, cap, COEF_MAC_RESULT[c], $sformatf("MULC result (%s for %0d, offset %0d)", hold_name(cause),
+                                                         hold, offset));
+  endtask
+
+  task automatic review_held_sram();
+    int delta, hits, cap_load, cap_coef;
+    string what;
+    review_begin("case 2, DMA reads beside an SRAM output held by a freeze");
+    dma_write(cluster_addr(1, LOAD_ROW), LOAD_DATA);
+    dma_write(cluster_addr(1, DMA_ROW), DMA_DATA);
+    dma_write(cluster_addr(1, FILL_ROW), FILL_DATA);
+    dma_write(coef_addr(COEF_BANK, COEF_MAC_ROW, 0), COEF_MAC_WORD[63:0]);
+    dma_write(coef_addr(COEF_BANK, COEF_MAC_ROW, 1), COEF_MAC_WORD[127:64]);
+    dma_write(coef_addr(COEF_BANK, COEF_DMA_ROW, 0), COEF_DMA_WORD[63:0]);
+    dma_write(coef_addr(COEF_BANK, COEF_DMA_ROW, 1), COEF_DMA_WORD[127:64]);
+    dma_write(coef_addr(COEF_BANK, COEF_FILL_ROW, 0), COEF_FILL_WORD[63:0]);
+    dma_write(coef_addr(COEF_BANK, COEF_FILL_ROW, 1), COEF_FILL_WORD[127:64]);
+    dma_wait();
+    set_reg_a(5, 32'h4000_4000, 32'h4000_4000, 32'h4000_4000, 32'h4000_4000);
+
+    // escalation first, since it gives the response delay of a DMA read
+    // performed in the held cycle
+    cap_load = 256;
+    cap_coef = 64;
+    for (int target = 0; target < 3; target++) begin
+      delta = -1;
+      for (int cause = HOLD_ESCALATION; cause <= HOLD_MISSING; cause++)
+        for (int hold = 1; hold <= (cause == HOLD_ESCALATION ? 1 : 2); hold++) begin
+          what = target < 2 ? $sformatf("load from bank %0d", target) : "coefficient read";
+          note($sformatf("review: case 2, %s held by %s for %0d", what, hold_name(hold_cause_e'(cause)), hold));
+          hits = 0;
+          for (int offset = SWEEP_LO; offset <= SWEEP_HI; offset++) begin
+            if (target < 2) begin
+              held_load(hold_cause_e'(cause), hold, target, offset, cap_load, delta, hits);
+              cap_load += 2;
+            end else begin
+              held_coef(hold_cause_e'(cause), hold, offset, cap_coef, delta, hits);
+              cap_coef += 1;
+            end
+          end
+          if (hits == 0)
+            fail($sformatf("no DMA read was performed in the first held cycle after a %s held by %s for %0d", what,
+                           hold_name(hold_cause_e'(cause)), hold));
+          flush();
+          check_words();
+        end
+    end
+    review_end("case 2");
+  endtask
+
+  // Case 3: bundles move only when later bundles are accepted
+
+  task automatic drain_flags(logic [3:0] flags, int spacing);
+    bundle_t b;
+    int n;
+    note($sformatf("review: case 3, flags %b, five NOPs %0d cycles apart", flags, spacing));
+    flush();
+    n = next_send_index();
+    b = nop_bundle();
+    for (int c = 0; c < 4; c++)
+      set_alu(b, c, flags[c] ? alu_slot(ALU_SEQ, 9, 63, 63) : alu_slot(ALU_SUB, 9, 63, 63));
+    send(b);
+    gap(40);
+    wait_bundles();
+    for (int k = 1; k <= 5; k++) begin
+      if (dut_flags.exists(n))
+        fail($sformatf("strobe for bundle N in cycle %0d with %0d bundles after it", flag_cycle[n], k - 1));
+      send(nop_bundle());
+      gap(k == 4 ? 30 : spacing);
+      wait_bundles();
+    end
+    cycles(4);
+    if (!dut_flags.exists(n)) begin
+      fail("no strobe for bundle N after five more bundles");
+    end else begin
+      if (flag_cycle[n] != acc_cycle[n + 5] + 2)
+        fail($sformatf("strobe for bundle N in cycle %0d, expected %0d (N+5 accepted in cycle %0d)",
+                       flag_cycle[n], acc_cycle[n + 5] + 2, acc_cycle[n + 5]));
+      if (dut_flags[n] !== flags) fail($sformatf("seq_flag of bundle N is %b, expected %b", dut_flags[n], flags));
+      note($sformatf("N+5 accepted in cycle %0d, strobe for N in cycle %0d", acc_cycle[n + 5], flag_cycle[n]));
+    end
+  endtask
+
+  // A store in N with nops bundles after it, then DMA reads while no bundle
+  // comes. C1 stores an even word, C2 an odd one.
+  task automatic drain_store(int nops);
+    bundle_t b;
+    dma_seen_t r;
+    logic [31:0] old_word, new_word;
+    int row;
+    row = 210 + nops;
+    old_word = 32'h0dd0_0000 + nops;
+    new_word = 32'h5eed_0000 + nops;
+    note($sformatf("review: case 3, store followed by %0d NOPs", nops));
+    dma_write(cluster_addr(1, row), {32'hffff_ffff, old_word});
+    dma_write(cluster_addr(2, row), {old_word, 32'hffff_ffff});
+    dma_wait();
+    set_reg_a(6, 0, new_word, new_word, 0);
+    flush();
+    b = nop_bundle();
+    set_lsu(b, 1, lsu_slot(LSU_ST, 0, 63, 6, 2 * row));
+    set_lsu(b, 2, lsu_slot(LSU_ST, 0, 63, 6, 2 * row + 1));
+    send(b);
+    repeat (nops) send(nop_bundle());
+    wait_bundles();
+    cycles(20);
+    for (int extra = 0; extra <= 3 - nops; extra++) begin
+      if (extra > 0) begin
+        send(nop_bundle());
+        wait_bundles();
+        cycles(20);
+      end
+      dma_read_now(cluster_addr(1, row), r);
+      if (r.rdata[31:0] !== ((nops + extra >= 3) ? new_word : old_word))
+        fail($sformatf("C1 word %0d is %08x after %0d NOPs, expected %08x", 2 * row, r.rdata[31:0], nops + extra,
+                       (nops + extra >= 3) ? new_word : old_word));
+      dma_read_now(cluster_addr(2, row), r);
+      if (r.rdata[63:32] !== ((nops + extra >= 3) ? new_word : old_word))
+        fail($sformatf("C2 word %0d is %08x after %0d NOPs, expected %08x", 2 * row + 1, r.rdata[63:32], nops + extra,
+                       (nops + extra >= 3) ? new_word : old_word));
+      note($sformatf("after %0d NOPs and an idle gap the stored words read %08x and %08x", nops + extra,
+                     dma_seen[dma_seen.size() - 2].rdata[31:0], r.rdata[63:32]));
+    end
+  endtask
+
+  // An RGET in N of C3.r6 into C1 bank-B index 3, five bundles after it
+  // with gaps, then a store of the result. With overwrite set, N+1 writes
+  // C3.r6, which the RGET of N must not see.
+  task automatic drain_rget(bit overwrite);
+    bundle_t b;
+    logic [31:0] v;
+    int n, word;
+    string owner_text;
+    v = overwrite ? 32'h6e77_0001 : 32'h6e77_0000;
+    word = overwrite ? 442 : 440;
+    owner_text = overwrite ? ", owner's register written by N+1" : "";
+    note($sformatf("review: case 3, RGET followed by five bundles with gaps%s", owner_text));
+    set_reg_a(6, 0, 0, 0, v);
+    b = nop_bundle();
+    set_mac(b, 1, mac_slot(MAC_CLR, 1, 3));
+    send(b);
+    flush();
+    n = next_send_index();
+    b = nop_bundle();
+    set_lsu(b, 1, lsu_slot(LSU_RGET, 3, 0, 6, 0, 3));
+    send(b);
+    gap(12);
+    for (int k = 1; k <= 5; k++) begin
+      b = nop_bundle();
+      if (k == 1 && overwrite) set_alu(b, 3, alu_slot(ALU_MOVI, 6, 0, 0, 16'h7777));
+      send(b);
+      gap(9);
+    end
+    gap(30);
+    b = nop_bundle();
+    set_lsu(b, 1, lsu_slot(LSU_ST, 0, 63, BANK_REGS + 3, word));
+    send(b);
+    flush();
+    if (flag_cycle[n] != acc_cycle[n + 5] + 2)
+      fail($sformatf("strobe for the RGET bundle in cycle %0d, expected %0d", flag_cycle[n], acc_cycle[n + 5] + 2));
+    expect_word(1, word, v, "RGET result after gaps");
+    check_words();
+  endtask
+
+  task automatic review_drain();
+    review_begin("case 3, draining the pipeline with NOP bundles");
+    drain_flags(4'b0101, 8);
+    drain_flags(4'b1010, 0);
+    drain_store(2);
+    drain_store(3);
+    drain_rget(0);
+    drain_rget(1);
+    review_end("case 3");
+  endtask
+
+  // Case 4: the writes of N land in C2 in the step in which the requesters
+  // of N+distance RGET C2.r(reg_read) in D. Each requester's result goes to its
+  // bank-B index 1.
+  task automatic coinciding_freezes(int seq, int writers[$], int requesters[$], int reg_read, int distance, bit gaps);
+    bundle_t b;
+    logic [31:0] v;
+    int n, a, kw, kr, cap;
+    bit expect_stall;
+    string names;
+    kw = writers.size() - 1;
+    kr = requesters.size() - 1;
+    cap = 408 + 4 * seq;
+    names = "";
+    foreach (requesters[i]) names = {names, i > 0 ? " " : "", $sformatf("C%0d", requesters[i])};
+    note($sformatf("review: case 4, kw %0d, kr %0d, %s RGET r%0d in N+%0d, gaps %0d", kw, kr, names, reg_read,
+                   distance, gaps));
+    b = nop_bundle();
+    foreach (requesters[i]) set_mac(b, requesters[i], mac_slot(MAC_CLR, 1, 1));
+    send(b);
+    remote_setup(seq, writers);
+
+    n = next_send_index();
+    for (int k = 0; k <= distance; k++) begin
+      b = nop_bundle();
+      if (k == 0) remote_writes(b, writers);
+      if (k == distance) foreach (requesters[i]) set_lsu(b, requesters[i], lsu_slot(LSU_RGET, 1, 0, reg_read, 0, 2));
+      send(b);
+      if (gaps) gap(1 + k % 3);
+    end
+    repeat (3) send(nop_bundle());
+    b = nop_bundle();
+    foreach (requesters[i]) set_lsu(b, requesters[i], lsu_slot(LSU_ST, 0, 63, BANK_REGS + 1, cap));
+    send(b);
+    flush();
+
+    v = (distance >= 5) ? new_value(seq, reg_read) : old_value(seq, reg_read);
+    foreach (requesters[i]) expect_word(requesters[i], cap, v, $sformatf("RGET of C2.r%0d by C%0d in N+%0d", reg_read,
+                                                                          requesters[i], distance));
+    check_words();
+
+    // back to back, the step with N in P7 starts in cycle a+8 and lasts
+    // 1 + kw + kr cycles, and B0 holds two bundles in all but its first
+    if (distance == 5 && !gaps) begin
+      a = acc_cycle[n];
+      for (int cy = a; cy <= a + 16; cy++) begin
+        expect_stall = cy >= a + 9 && cy <= a + 8 + kw + kr;
+        if (stall_at[cy] != expect_stall)
+          fail($sformatf("seq_stall %0d in cycle %0d (N accepted in cycle %0d), expected %0d", stall_at[cy], cy, a,
+                         expect_stall));
+      end
+      if (flag_cycle[n] != a + 7 || flag_cycle[n + 1] != a + 8 || flag_cycle[n + 2] != a + 9 + kw + kr)
+        fail($sformatf("strobes of N to N+2 in cycles %0d %0d %0d, expected %0d %0d %0d", flag_cycle[n],
+                       flag_cycle[n + 1], flag_cycle[n + 2], a + 7, a + 8, a + 9 + kw + kr));
+      note($sformatf("N accepted in cycle %0d, seq_stall high in cycles %0d to %0d, N+2 strobed in cycle %0d", a,
+                     a + 9, a + 8 + kw + kr, flag_cycle[n + 2]));
+    end
+  endtask
+
+  task automatic review_coinciding();
+    int pair[$] = '{0, 1};
+    int three[$] = '{0, 1, 3};
+    int edge_pair[$] = '{0, 3};
+    int own_pair[$] = '{2, 3};
+    review_begin("case 4, remote-write and RGET freezes in one step");
+    coinciding_freezes(10, pair, edge_pair, 2, 5, 0);
+    coinciding_freezes(11, pair, edge_pair, 1, 5, 0);
+    coinciding_freezes(12, pair, edge_pair, 2, 4, 0);
+    coinciding_freezes(13, pair, edge_pair, 2, 6, 0);
+    coinciding_freezes(14, pair, own_pair, 2, 5, 0);
+    coinciding_freezes(15, three, three, 3, 5, 0);
+    coinciding_freezes(16, three, three, 2, 5, 0);
+    coinciding_freezes(17, pair, edge_pair, 2, 5, 1);
+    review_end("case 4");
+  endtask
+
+  task automatic test_review();
+    standard_init();
+    review_held_operands();
+    review_held_sram();
+    review_drain();
+    review_coinciding();
   endtask
 
   // random: random bundles with conflicts, gaps and DMA
@@ -1951,6 +2595,7 @@ module picrite_tb;
       "core_reset": test_core_reset();
       "apb": test_apb();
       "random": test_random();
+      "review": test_review();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

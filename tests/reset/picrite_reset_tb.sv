@@ -17,8 +17,8 @@ module picrite_reset_tb;
   end
 
   // Inputs at defined values
-  // The resets fall from X in the first time step, so the synchronizers see
-  // an edge and assert at once.
+  // The resets fall from X in the first time step, so the synchronizers'
+  // first two stages see an edge and assert at once.
   logic         rst_n;
   logic         presetn;
   logic         bundle_valid = 1'b0;
@@ -90,8 +90,10 @@ module picrite_reset_tb;
   );
 
   // Run lengths in clk cycles
-  int reset_cycles = 32;
-  int check_from = 16;
+  // The last two stages of each reset synchronizer have no reset, so the pclk
+  // outputs are defined only from the third pclk edge, in cycle 25.
+  int reset_cycles = 40;
+  int check_from = 28;
   int run_cycles = 50;
 
   // Control outputs, one row each
