@@ -280,7 +280,11 @@ width by 40% of the height, for the sequencer. The west 65% of the width is
 split into four quadrants by channels of at most 12 um. C0 (south-west), C2
 (north-west) and C3 (north-east) are placed in R0, the hub takes the
 south-east quadrant, and C1 sits below the notch in MY, with a strip of about
-25 um between C1 and the notch for B0, the stall and the flag registers.
+25 um between C1 and the notch for B0, the stall and the flag registers. The
+strip continues north between C3 and the notch's west edge (16.1 um), where
+the bundle pins enter. It holds the input buffer and part of the hub stage, so
+it is a logic strip and not one of the plain channels, which are at most 12 um
+wide.
 
 Each partition has all its ports on the southern half of its east edge in R0,
 so the four port groups face the four corners of the hub. Inside a partition

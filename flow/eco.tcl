@@ -1,4 +1,4 @@
-# Timing ECO on the routed partition
+# ECO on the routed block
 
 source flow/kit.tcl
 source flow/settings_$::env(LEVEL).tcl
@@ -7,8 +7,9 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 
 # Read the routed design
-# Used only when the final timing misses; 5_eco.odb then takes the place of
-# 5_route.odb in the final stage (make final ECO=1).
+# 5_eco.odb takes the place of 5_route.odb in the final stage (make final
+# ECO=1). The stage routes again the nets of the router's remaining
+# violations and, given ECO_SPEF, repairs timing first.
 kit_read_libs $repair_vts
 read_db $build_dir/5_route.odb
 set ::env(SIGNOFF_MODE) func
@@ -16,21 +17,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
-
-# Read parasitics for each corner
-# ECO_SPEF names a sign-off extraction to use in place of this session's own.
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  set spef $::env(ECO_SPEF)
-} else {
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  set spef $build_dir/5_eco_before.spef
-  write_spef $spef
-}
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
-}
-puts [format "eco: before, worst setup slack %.1f ps, worst hold slack %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+remove_fillers
+source $kit_rc
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock [join $clock_route_layers -]
 
 # Record placements and connections
 proc snapshot {block} {
@@ -52,51 +41,76 @@ proc net_pins {block} {
 }
 set before [snapshot $block]
 set pins_before [net_pins $block]
-
-# Repair
-# Parasitics of nets that the repair touches are estimated from their
-# incremental global routes.
-remove_fillers
-source $kit_rc
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock [join $clock_route_layers -]
-rules_pad_cells $padded_pin_count $padding_sites
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-
-# Legalize the new and resized cells alone
-set locked {}
-dict for {name state} $before {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [lindex $state 2] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Drop the wires of every net whose pins changed or moved
-set after [snapshot $block]
-set pins_after [net_pins $block]
 set changed {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        dict set changed [[$iterm getNet] getName] 1
+
+# Repair timing
+# Only with a sign-off extraction in ECO_SPEF: extract_parasitics in this
+# session leaves the wires in a form that the router then reads as a second
+# copy of every net (1.2 million violations).
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  puts [format "eco: before, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  rules_pad_cells $padded_pin_count $padding_sites
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 10
+
+  # Legalize the new and resized cells alone
+  set locked {}
+  dict for {name state} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $state 2] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Note every net whose pins changed or moved
+  set after [snapshot $block]
+  set pins_after [net_pins $block]
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set changed [[$iterm getNet] getName] 1
+        }
       }
     }
   }
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  global_route -end_incremental
 }
-dict for {name pins} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+
+# Add the nets of the router's remaining violations
+set report $build_dir/5_route_drc.rpt
+if {![file exists $report]} {
+  error "eco: no router report $report"
+}
+set input [open $report]
+set text [read $input]
+close $input
+set violations [regexp -all -line {^\s*violation type:} $text]
+foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
     dict set changed $name 1
   }
 }
+puts "eco: $violations router violations in $report"
+
+# Drop the wires of the changed nets
 set dropped 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -105,16 +119,31 @@ foreach name [dict keys $changed] {
     incr dropped
   }
 }
-puts "eco: [dict size $changed] nets changed, wires of $dropped dropped"
+puts "eco: [dict size $changed] nets to route, wires of $dropped dropped"
 
 # Route the changed nets
-global_route -end_incremental
+# The router takes every net that has guides, so the nets that keep their
+# wires lose their guides first.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "eco: guides of $kept routed nets cleared"
 detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_antennas -report_file $build_dir/5_eco_antenna.rpt
+
+# Count the router's violations
+set input [open $build_dir/5_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $input]]
+close $input
+puts "eco: $violations routing violations"
 
 # Save
 write_db $build_dir/5_eco.odb

@@ -56,7 +56,37 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   repair_timing -hold -hold_margin 10
   detailed_placement -incremental
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion.rpt
+
+  # Match each cell's orientation to its row
+  # Incremental legalization left a new hold buffer unflipped in a mirrored
+  # row, which shorts its rails to the row's, and check_placement passes it.
+  set row_orient {}
+  foreach row [[ord::get_db_block] getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+  }
+  set flipped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set y [lindex [$inst getLocation] 1]
+    if {![[$inst getMaster] isCore] || ![dict exists $row_orient $y]} {
+      continue
+    }
+    set orient [$inst getOrient]
+    if {([dict get $row_orient $y] eq "MX") != ($orient in {MX R180})} {
+      # setOrient keeps the origin and would drop the cell by a row
+      set location [$inst getLocation]
+      $inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]
+      $inst setLocation {*}$location
+      incr flipped
+    }
+  }
+  puts "grt: $flipped cells flipped to their row's orientation"
+
+  # Route the whole block again
+  # After the flips the incremental pass ended with congestion (GRT-0116),
+  # where a full route of the same placement had none, so its result only
+  # closes the incremental session.
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt
   estimate_parasitics -global_routing
   puts [format "grt: after repair, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -23,6 +23,36 @@ set_dont_use $kit_dont_use
 # Pad cells
 rules_pad_cells $padded_pin_count $padding_sites
 
+# Buffer the inputs that meet logic
+# Sign-off wants a buffer between an input port and any gate. Most inputs reach
+# only their boundary registers and are left alone; the valid bits also drive
+# clock-gate enables and control gates, so each of those gets a buffer.
+set block [ord::get_db_block]
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+}
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set flop [expr {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"}]
+    if {!$flop && ![string match BUF* [$master getName]]} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_[$bterm getName]
+      lappend buffered [$bterm getName]
+      break
+    }
+  }
+}
+puts "place: buffered [llength $buffered] inputs that meet logic: $buffered"
+
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -30,7 +60,6 @@ global_placement -timing_driven -routability_driven -density $place_density
 # detailed_placement crashes in placeGroups on padded cells (signal 11 in
 # PlacementDRC::checkPadding), so the fence goes once global placement has
 # kept its members inside it. Legalization then moves them by a site or two.
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

@@ -42,7 +42,7 @@ step() {
 # Pass when the sign-off report's verdict is PASS
 verdict() {
   local config=$1 folder=$2
-  signoff run "$config" -j "$jobs" --out "$folder" | tee "$folder.log" | tail -3
+  signoff run "$config" -j "$jobs" --record --out "$folder" | tee "$folder.log" | tail -3
   grep -q "^SIGNOFF PASS" "$folder.log"
 }
 
@@ -54,6 +54,12 @@ step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads
 # Top to GDS on the routed partition's abstract
 NEEDS=partition_build step top_build make abstract final LEVEL=picrite NUM_THREADS=$threads ECO=$top_eco \
   PARTITION_DB=build/picrite_cluster/6_final.odb
+
+# Check that the committed supply sources match the routed top's straps
+same_sources() {
+  diff <(grep -v '^#' signoff/picrite_bumps.toml | grep .) <(grep . build/picrite/6_final_bumps.toml)
+}
+NEEDS=top_build step bumps same_sources
 
 # Sign-off of each level
 NEEDS=partition_build step signoff_partition verdict signoff/picrite_cluster.toml $out/picrite_cluster

@@ -1,4 +1,4 @@
-include = "signoff/picrite.limits.toml"
+include = ["signoff/picrite.limits.toml", "signoff/picrite_bumps.toml"]
 design = "design.json"
 patience = 4
 
