@@ -123,16 +123,22 @@ puts "eco: [dict size $changed] nets to route, wires of $dropped dropped"
 
 # Route the changed nets
 # The router takes every net that has guides, so the nets that keep their
-# wires lose their guides first.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
+# wires lose their guides first. With nothing to route the router is not run,
+# since it stops on a design without guides (DRT-0626).
+if {$dropped || [dict size $changed]} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    }
   }
+  puts "eco: guides of $kept routed nets cleared"
+  detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  file copy -force $report $build_dir/5_eco_drc.rpt
+  puts "eco: nothing to route"
 }
-puts "eco: guides of $kept routed nets cleared"
-detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 out=build/signoff
 threads=${NUM_THREADS:-8}
 jobs=${SIGNOFF_JOBS:-8}
-partition_eco=${PARTITION_ECO:-0}
+partition_eco=${PARTITION_ECO:-1}
 top_eco=${TOP_ECO:-0}
 passed=0
 failed=0
