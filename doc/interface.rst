@@ -390,13 +390,13 @@ of its acceptance, whatever the bundle traffic.
 Address map
 ~~~~~~~~~~~
 
-================= =================================================================
-``dma_req_addr``  Target
-================= =================================================================
+=================== =================================================================
+``dma_req_addr``    Target
+=================== =================================================================
 ``0 c[1:0] b[7:0]`` cluster ``c`` data memory, words ``2b`` (bits 31:0) and
-                  ``2b+1`` (bits 63:32)
-``1 k x[7:0] h``  coefficient bank ``k``, word ``x``, bits ``64h+63:64h``
-================= =================================================================
+                    ``2b+1`` (bits 63:32)
+``1 k x[7:0] h``    coefficient bank ``k``, word ``x``, bits ``64h+63:64h``
+=================== =================================================================
 
 A read of a coefficient word returns the addressed half. A write of half 0
 (``h`` = 0) is only stored in the hub's gather register. A write of half 1

@@ -27,18 +27,18 @@ A bundle moves through eight positions. It moves one position at each
 moves into B1. All positions move together, so the datapath has one stage
 enable, ``adv``, for the hub and all four clusters.
 
-======== ============================================================== =========
-Position Registers that hold the bundle                                 Where
-======== ============================================================== =========
-P0       input buffer B0 (two entries), conflict check (``kw``, ``kr``) top strip
-P1       B1; coefficient SRAM address; RGET schedule                    hub
-P2 (D)   instruction register; register read; remote read port serves   cluster
+======== =============================================================== =========
+Position Registers that hold the bundle                                  Where
+======== =============================================================== =========
+P0       input buffer B0 (two entries), conflict check (``kw``, ``kr``)  top strip
+P1       B1; coefficient SRAM address; RGET schedule                     hub
+P2 (D)   instruction register; register read; remote read port serves    cluster
 P3 (E)   operand registers; bypass; ALU; LSU address; MAC operand select cluster
-P4 (M)   ALU result register; load capture; MAC product                 cluster
-P5 (W)   LSU write data; MAC accumulate; source output register; flag   cluster
+P4 (M)   ALU result register; load capture; MAC product                  cluster
+P5 (W)   LSU write data; MAC accumulate; source output register; flag    cluster
 P6       MAC write data (accumulators); hub write register; top flag     both
-P7       destination input register of a remote write                   cluster
-======== ============================================================== =========
+P7       destination input register of a remote write                    cluster
+======== =============================================================== =========
 
 Without stalls, a bundle accepted at the end of cycle 0 is at position ``Pk``
 in cycle ``k+1``. Because every advance takes a new bundle out of B0, the

@@ -59,3 +59,33 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - 3,952 um2 at 51%
+   * - ``route-cluster-2`` (``closure.rst``)
+     - b9f32e7
+     - picrite_cluster
+     - GDS; full sign-off run
+     - +14.9
+     - 0
+     - +2.7 (FF), +25.9 (SS)
+     - 0
+     - 0 router violations; 1 VDD to VSS short (unflipped hold buffer)
+     - 26,987 placed cells; 50.6% of the core
+   * - ``route-top-1`` (``closure.rst``)
+     - b9f32e7 with the reset RTL of 4d9447a
+     - picrite
+     - detailed route stopped after 39 passes
+     - +23.1 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 12, all at C3's south-east corner
+     - 14,957 placed cells
+   * - ``route-cluster-3`` (``closure.rst``)
+     - 9cb737f
+     - picrite_cluster
+     - GDS, views; full sign-off run
+     - all setup checks pass in sign-off; -7.4 in the flow's report
+     - -48.1 (flow's report)
+     - -8.6 (FF, sign-off)
+     - 0
+     - 0
+     - 26,928 cells; 50.3% of the core

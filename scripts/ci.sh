@@ -7,32 +7,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-declare -A result
-
-step() {
-  local name=$1
-  shift
-  local needs=${NEEDS:-}
-  for need in $needs; do
-    if [[ ${result[$need]:-fail} != pass ]]; then
-      echo "== $name: not run, $need failed"
-      result[$name]=fail
-      failed=$((failed + 1))
-      return
-    fi
-  done
-  echo "== $name"
-  if "$@"; then
-    result[$name]=pass
-    passed=$((passed + 1))
-  else
-    echo "== $name: FAILED"
-    result[$name]=fail
-    failed=$((failed + 1))
-  fi
-}
+source scripts/steps.sh
 
 mkdir -p $out
 

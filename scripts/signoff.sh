@@ -12,32 +12,7 @@ threads=${NUM_THREADS:-8}
 jobs=${SIGNOFF_JOBS:-8}
 partition_eco=${PARTITION_ECO:-1}
 top_eco=${TOP_ECO:-0}
-passed=0
-failed=0
-declare -A result
-
-step() {
-  local name=$1
-  shift
-  local needs=${NEEDS:-}
-  for need in $needs; do
-    if [[ ${result[$need]:-fail} != pass ]]; then
-      echo "== $name: not run, $need failed"
-      result[$name]=fail
-      failed=$((failed + 1))
-      return
-    fi
-  done
-  echo "== $name ($(date +%H:%M))"
-  if "$@"; then
-    result[$name]=pass
-    passed=$((passed + 1))
-  else
-    echo "== $name: FAILED"
-    result[$name]=fail
-    failed=$((failed + 1))
-  fi
-}
+source scripts/steps.sh
 
 # Pass when the sign-off report's verdict is PASS
 verdict() {

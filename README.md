@@ -12,36 +12,51 @@ hardened once and placed four times in the top level `picrite`.
 
 ![Placed top level: four partitions, the hub with its two coefficient SRAMs, and the strip under the notch](doc/images/picrite_placed.png)
 
-The design is **not signed off**. Both levels are placed on their floorplans.
-The partition has its scan chains and clock tree and has been routed to zero
-router violations, but that run stopped in filler insertion before it saved
-the database, so its final database, GDS, hand-off views and the full
-sign-off run are open. The top's back end is in progress.
+The design is **not signed off**. The RTL is frozen (see below). The
+partition is routed to GDS with its hand-off views, and its full sign-off run
+is recorded with every miss in `signoff/pending`. The top is placed and has
+its clock tree and global route, but its detailed route did not converge, so
+the top's GDS, its sign-off run and the flat timing through the hierarchy are
+open.
+
+## RTL freeze
+
+The RTL is frozen at the commit that carries this section. Neither the
+partition's runs nor the second review of the plan called for a change to
+the partition's RTL; the top's reset synchronizers gained two retiming
+stages. The partition's core is 88.236 x 88.560 um (7,814 um2) at 48%
+utilization, in a die of 90.432 x 90.720 um. The top's die is a 345.6 x
+230.4 um rectangle with its north-east corner notched by 120.96 x 92.16 um,
+the outline (0, 0), (345.6, 0), (345.6, 138.24), (224.64, 138.24),
+(224.64, 230.4), (0, 230.4) in um.
 
 ## Targets and results
 
-Figures come from the commits and runs named in `runs/README.rst` (the last
-is `c27d10a`).
-Placement figures use estimated parasitics and ideal clocks, and the SRAM
-timing rests on the kit's typical-only views, so they are estimates.
+Figures come from the runs named in `runs/README.rst`; the partition's are
+from `route-cluster-3` (9cb737f) and its sign-off run, the top's from
+`route-top-1`. The SRAM timing rests on the kit's typical-only views, so
+every slack figure is an estimate, and the top's figures before detailed
+routing use estimated parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | +61.2 ps partition, +238.5 ps top (placed, estimate) | `place-cluster-1`, `place-top-1` |
-| Hold at FF, 10 ps | slack >= 0 | -11.9 ps partition, -17.4 ps top (no tree, no hold repair) | same |
+| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +6.3 ps at SS in sign-off; top: +23.1 ps at global route (estimate) | `route-cluster-3`, `route-top-1` |
+| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: -8.6 ps at FF on 5 of 4,273 endpoints (rd_in_data inputs); top: +10.0 ps at global route (estimate) | same |
 | Throughput | 12 operations, 8 MACs per cycle | 12.000, 8.000 | bench `+test=workload` |
-| Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency` |
-| Remote read latency | at most 8 cycles | 7 cycles | bench `+test=latency` |
+| Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency`, `scripts/targets.py` |
+| Remote read latency | at most 8 cycles | 7 cycles | same |
 | Partition size | about 26,000 cells (ceiling 52,000) | 26,425 synthesized, `NUM_REGS` = 24 | `synth-sizing` |
 | Top's own size | about 12,000 cells (ceiling 24,000) | 9,705 synthesized | `place-top-1` |
-| Partition utilization | 48% | 48.0% placed | `place-cluster-1` |
+| Partition utilization | 48% | 47.6% placed, 50.3% at the final database | `scripts/targets.py` on `route-cluster-3` |
 | Top outline | 1.5:1, notch 35% x 40% | 345.6 x 230.4 um, notch 120.96 x 92.16 um | `place-top-1` |
-| Plain top channels | at most 12 um | 11.424 um (C0 to C2), 11.904 um (C2 to C3) | `scripts/targets.py` on `place-top-1` |
-| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone: 26.9 ps skew, 229.9 ps insertion against its 50 and 260 ps budget; through the hierarchy not measured | `route-cluster-1` |
-| Partition routing | no overflow, no router violation | 0 overflow, 0 violations (database not saved, see the record) | `route-cluster-1` |
-| SLVT share | at most 25% | 0% at both levels placed (0 of 112,213 cells of the block) | `scripts/targets.py` on `place-cluster-1`, `place-top-1` |
-| Static IR drop | 0.5% partition, 2.5% top | not run | |
-| Rules check | clean at both levels | not run (no routed database) | |
+| Plain top channels | at most 12 um | 11.424 um (C0 to C2), 11.904 um (C2 to C3) | `scripts/targets.py` on `route-top-1` |
+| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 26.9 ps and 218.0 ps (budget 50 and 260 ps); at the top's tree, partitions' registers 397.4 ps and top's 399.9 ps mean at SS (estimate); flat figures not measured | `route-cluster-3`, `route-top-1` |
+| Routing | no violation | partition: 0 router violations, sign-off routing, DRC and LVS pass; top: 12 violations left after 39 passes | same |
+| SLVT share | at most 25% | 0.76% of the partition, 0.67% of the block | `scripts/targets.py` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.26% (1.6 mV); top not run | `route-cluster-3` |
+| Power (workload) | none set | partition 12.85 mW at SS on the workload, SRAMs at the specification's 2 mW each (estimate) | `route-cluster-3` |
+| Rules check | clean at both levels | partition: 159 clock segments below M5, 0 unpadded cells, 0 wires on reserved tracks; top not routed | `route-cluster-3` |
+| Scan shift | every chain | partition: 4 chains of 518 and 519 flops pass on the routed netlist; top not run | `route-cluster-3` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make ci` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | `make ci` |
 
@@ -50,34 +65,39 @@ timing rests on the kit's typical-only views, so they are estimates.
 Closed:
 
 * specification (`doc/plan.rst`, `doc/interface.rst`) and the design review
-  table (`doc/design_review.rst`);
+  table (`doc/design_review.rst`, R1 to R17);
 * the whole RTL at full size, and a reference model with a self-checking
-  testbench whose ten runs pass on the RTL under `signoff`;
+  testbench whose eleven runs pass on the RTL under `signoff`, the second
+  review's directed cases among them;
 * mutants, 30 of 30 and 20 of 20 caught, and coverage of 99.8% of lines and
   99.5% of branches, both in CI;
-* the four-state reset simulation (`scripts/reset_sim.sh`);
-* both levels synthesized, floorplanned, gridded and placed at the real
-  clock;
-* the partition's scan chains (four, 518 and 519 flops) and clock tree within
-  its budget;
-* the project's own checks: the rules check, the scan shift simulation, the
-  target script and the floorplan check, each seen to fail on a bad input.
+* the four-state reset simulation and the reset edge check
+  (`scripts/reset_sim.sh`);
+* the partition to GDS with its LEF, Liberty (one session for each corner),
+  netlist, SPEF and SDC, and its full sign-off run, in which 25 groups pass and only hold and one
+  slew miss (SIGNOFF FAIL, both listed in `signoff/pending`);
+* the project's own checks: the rules check (with the partitions' reserved
+  tracks in top coordinates), the scan shift simulation, the target script
+  and the floorplan check, each seen to fail on a bad input.
 
 Open:
 
-* the partition's routed database (the routing reached zero violations but
-  stopped in filler insertion), its GDS and hand-off views, and the top's
-  tree, routing and GDS;
-* the full `signoff run` at both levels, flat timing through the hierarchy,
-  the rules check and the scan shift simulation on routed databases;
-* the partition's setup slack at global route (-19.6 ps), on the remote
-  write's bypass compare into the ALU;
-* the channel along the notch's west edge, between C3 and the sequencer, is
-  16.1 um wide and holds the input buffer, against the plan's 12 um;
-* the interface rule that every partition input is registered within 10 um
-  of its pin (90 of 471 input registers are farther);
-* flat timing, the scan shift simulation and the remaining target scripts;
-* RTL freeze.
+* the partition's hold at its `rd_in_data` inputs (-8.6 ps at FF) and one
+  pin at the slew limit, for a hold ECO from the sign-off parasitics;
+* the rules check on the partition: the router leaves the M5 and M6 guides
+  of the register file's gated-clock root nets (159 segments below M5);
+* the partition's utilization at the final database (50.3% against 48%);
+* the top's detailed route, which stalls at C3's south-east corner, and with
+  it the top's GDS, its sign-off run, flat timing through the hierarchy and
+  the top's scan shift simulation; the top must also be built again on the
+  final partition;
+* the rule that every partition input is registered within 10 um of its pin
+  (90 of 471 input registers are farther).
+
+Every open item stands in `signoff/pending` with its figure. The records are
+`runs/closure.rst` and the earlier files in `runs/`.
+
+## Use
 
 ## Use
 
@@ -87,11 +107,13 @@ Python 3. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants, the partition through placement, early sign-off of both levels, floorplan and reset checks |
-| `make place LEVEL=picrite_cluster` | the partition from RTL to a placed database in `build/picrite_cluster/` |
-| `make abstract LEVEL=picrite` then `make place LEVEL=picrite` | the top, placed against the partition's abstract |
+| `make ci` | the test command: function checks with coverage and mutants, the partition through placement, early sign-off of both levels, floorplan and reset checks |
+| `make final views LEVEL=picrite_cluster ECO=1` | the partition to GDS, its rules check and hand-off views in `build/picrite_cluster/` |
+| `make abstract final LEVEL=picrite PARTITION_DB=build/picrite_cluster/6_final.odb` | the top to GDS on the routed partition's abstract |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, flat timing, scan shift, reset and target checks (hours) |
 | `signoff run signoff/picrite.toml --only lock,design,bench` | the testbench under the sign-off tool |
-| `scripts/reset_sim.sh` | the four-state reset simulation |
+| `scripts/reset_sim.sh` | the four-state reset simulation and the reset edge check |
+| `tests/cases/rules_bad.sh` | the rules check on its clean and bad cases |
 
 Make `build/` a link to a folder outside the checkout to keep results
 between clones. Each stage reruns only when the content of its inputs
