@@ -153,11 +153,17 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 ECO ?= 0
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_route.odb)
 
+# ECO_PARASITICS names a folder of sign-off's extraction (SS.spef, FF.spef); with it the stage repairs
+# timing as well, and the files' content joins the stage's inputs.
+ECO_PARASITICS ?=
+ECO_SPEFS := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
+
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) flow/eco.tcl flow/rules.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(if $(ECO_PARASITICS),timing)" $< $(SDC) flow/eco.tcl flow/rules.tcl \
+		$(ECO_SPEFS) $(COMMON)
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
-	$(call run_stage,5_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_eco,ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
 
 # Final database, netlist, parasitics and timing
 $(STAMPS)/final: $(FINAL_SOURCE) FORCE
@@ -218,7 +224,7 @@ cts: $(BUILD)/4_2_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_rules.pass
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 rules: $(BUILD)/6_rules.pass
 image_final: $(BUILD)/6_final.png
 views: $(VIEW_DIR)/$(LEVEL).lef $(foreach corner,ss tt ff,$(VIEW_DIR)/$(LEVEL)_$(corner).lib)

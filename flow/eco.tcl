@@ -9,17 +9,51 @@ set_thread_count $::env(NUM_THREADS)
 # Read the routed design
 # 5_eco.odb takes the place of 5_route.odb in the final stage (make final
 # ECO=1). The stage routes again the nets of the router's remaining
-# violations and, given ECO_SPEF, repairs timing first.
+# violations and, given ECO_PARASITICS, repairs timing first.
 kit_read_libs $repair_vts
 read_db $build_dir/5_route.odb
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 remove_fillers
 source $kit_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock [join $clock_route_layers -]
+
+# Read sign-off parasitics
+# Only with sign-off's extraction in ECO_PARASITICS, a folder holding SS.spef and FF.spef, each read into
+# its own corner. extract_parasitics in this session leaves the wires in a form that the router then
+# reads as a second copy of every net (1.2 million violations), and the flow's own extraction read the
+# routed partition's hold 8 ps better than sign-off did.
+# Hold is repaired to a margin that covers the 4 to 6 ps by which hold inside a partition can read worse
+# in flat timing than alone; slew to a margin under the 320 ps limit. A margin of 15 ps took 799 delay
+# cells (2.1% of the area) for 966 endpoints, and the router did not settle around them.
+set eco_hold_margin 6
+set eco_slew_margin 10
+# Hold buffers stay off paths whose setup slack would fall under this guard. Sign-off times each corner in
+# a session of its own, and picks each corner's reference register for the port budgets alone; this
+# session holds both corners, and its reference register gave an input's setup 24 ps more than sign-off
+# did, so that a hold buffer that it took as free left dma_in_valid 17.5 ps short at SS.
+set eco_setup_guard 30
+set repair 0
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+  set repair 1
+}
+if {$repair} {
+  foreach {corner file} {ss SS.spef ff FF.spef} {
+    set spef [file join $::env(ECO_PARASITICS) $file]
+    if {![file readable $spef]} {
+      error "eco: no parasitics $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+# Read the constraints
+# After the parasitics, so that the port budgets count from the mean clock arrival of the extracted tree,
+# as sign-off's do; read before them, the reference register was one clocked later than sign-off's, and
+# the flow read a hold miss of 8.5 ps at an input as met.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 # Record placements and connections
 proc snapshot {block} {
@@ -44,20 +78,16 @@ set pins_before [net_pins $block]
 set changed {}
 
 # Repair timing
-# Only with a sign-off extraction in ECO_SPEF: extract_parasitics in this
-# session leaves the wires in a form that the router then reads as a second
-# copy of every net (1.2 million violations).
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-  }
+if {$repair} {
   puts [format "eco: before, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  report_check_types -max_slew -max_capacitance -violators
   rules_pad_cells $padded_pin_count $padding_sites
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_guard
 
   # Legalize the new and resized cells alone
   set locked {}
@@ -75,6 +105,16 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
 
   # Note every net whose pins changed or moved
   set after [snapshot $block]
+  set moved 0
+  set added 0
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lrange [dict get $before $name] 0 1] ne [lrange $state 0 1]} {
+      incr moved
+    }
+  }
+  puts "eco: $added cells added, $moved cells moved"
   set pins_after [net_pins $block]
   dict for {name state} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $state} {

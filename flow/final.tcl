@@ -26,12 +26,14 @@ write_verilog $build_dir/6_final.v
 # The kit has one set of rules, so both corners read the same SPEF.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+# The constraints follow the parasitics, so that the port budgets count from the extracted tree's mean
+# clock arrival, as sign-off's do.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 # Report the clock at both corners
 # Arrivals are midway between early and late, as the port budgets count them.

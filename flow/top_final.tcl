@@ -11,9 +11,6 @@ set_thread_count $::env(NUM_THREADS)
 set source [expr {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne "" ? $::env(FINAL_SOURCE) : "$build_dir/5_route.odb"}]
 read_db $source
 top_read_libs
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # Save the layout
@@ -32,6 +29,13 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
 puts "final: wrote 6_final.spef"
+
+# Read the constraints
+# After the parasitics, so that the port budgets count from the extracted tree's mean clock arrival, as
+# sign-off's do.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 # Report timing at SS and FF
 # Setup is judged at SS and hold at FF; both corners are reported for each.

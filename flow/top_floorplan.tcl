@@ -120,6 +120,15 @@ foreach placement $placements {
   puts [format "floorplan: %s at (%.3f, %.3f) %s" [$inst getName] $x $macro_y $orientation]
 }
 
+# Keep cells out of the corners where the partitions' pin walls begin
+# The wires of a pin wall's first ports turn the corner there; cells beside them took the tracks that
+# the router needed, and the first routed top stalled with 12 violations at C3's south-east corner. The
+# rows are cut there ahead of the taps, which then cap the new row ends.
+foreach box [top_pin_corner_boxes $block $pin_corner_keepout] {
+  set cut [top_cut_rows $block $box]
+  puts [format "floorplan: rows cut from (%.3f, %.3f) to (%.3f, %.3f) at a pin corner, %d rows" {*}$box $cut]
+}
+
 # Insert taps and cut rows around the macros
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

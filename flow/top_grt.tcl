@@ -24,6 +24,13 @@ rules_pad_cells $padded_pin_count $padding_sites
 # tracks are obstructions of the floorplan and count as blocked capacity.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock [join $clock_route_layers -]
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $grt_adjustment
+# At the pin walls' corners the router needs tracks for pin access and the turn into the channel, so
+# the global route plans fewer wires through them.
+foreach box [top_pin_corner_boxes $block $pin_corner_keepout] {
+  foreach layer $pin_corner_layers {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $pin_corner_adjustment
+  }
+}
 set congestion $build_dir/5_1_grt_congestion.rpt
 file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations $grt_iterations -verbose

@@ -168,3 +168,75 @@ proc top_partition_insertion {corner} {
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
+
+# Boxes around the partition corners where a pin wall begins, in um
+# Each partition's ports stand in one wall along one edge at the M4 pitch pair, the first of them 1.1 um
+# from a corner. The wires of that end turn the corner into the channel below, where the router found
+# too few tracks beside the partition's obstruction. Returns {x0 y0 x1 y1} boxes of half size $half
+# centred on each such corner.
+proc top_pin_corner_boxes {block half} {
+  global partition
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $v}] x0 y0 x1 y1
+    set ends {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [llength [[$iterm getMTerm] getMPins]] == 0} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set px [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+      set py [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+      # The corner nearest each pin that lies within the half size
+      foreach cx [list $x0 $x1] {
+        foreach cy [list $y0 $y1] {
+          if {abs($px - $cx) + abs($py - $cy) < $half} {
+            dict set ends [list $cx $cy] 1
+          }
+        }
+      }
+    }
+    foreach corner [dict keys $ends] {
+      lassign $corner cx cy
+      lappend boxes [list [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]]
+    }
+  }
+  return $boxes
+}
+
+# Cut every row that overlaps a box {x0 y0 x1 y1} in um, keeping the pieces either side of it.
+# Returns the number of rows cut.
+proc top_cut_rows {block box} {
+  lassign [lmap v $box {ord::microns_to_dbu $v}] x0 y0 x1 y1
+  set cut 0
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    if {[$rb yMax] <= $y0 || [$rb yMin] >= $y1 || [$rb xMax] <= $x0 || [$rb xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] ox oy
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set sites [$row getSiteCount]
+    set name [$row getName]
+    # Sites wholly left of the box, and the first site wholly right of it
+    set left [expr {max(0, min($sites, ($x0 - $ox) / $width))}]
+    set right [expr {max(0, min($sites, ($x1 - $ox + $width - 1) / $width))}]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_a $site $ox $oy $orient $direction $left $width
+    }
+    if {$right < $sites} {
+      odb::dbRow_create $block ${name}_b $site [expr {$ox + $right * $width}] $oy $orient $direction \
+        [expr {$sites - $right}] $width
+    }
+    incr cut
+  }
+  return $cut
+}

@@ -23,8 +23,19 @@ verdict() {
 
 mkdir -p $out
 
-# Partition to GDS and its hand-off views
-step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads ECO=$partition_eco
+# Partition to GDS
+# With the ECO, a first final database is extracted by sign-off alone, and the ECO stage repairs hold
+# and slew from that extraction, which read the inputs' hold 8 ps worse than the flow's own.
+rc=$out/picrite_cluster_rc
+if ((partition_eco)); then
+  step partition_route make final LEVEL=picrite_cluster NUM_THREADS=$threads ECO=1
+  NEEDS=partition_route step partition_rc signoff run signoff/picrite_cluster.toml -j "$jobs" --only parasitics \
+    --out $rc
+  NEEDS=partition_rc step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads ECO=1 \
+    ECO_PARASITICS=$rc/parasitics
+else
+  step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads ECO=0
+fi
 
 # Top to GDS on the routed partition's abstract
 NEEDS=partition_build step top_build make abstract final LEVEL=picrite NUM_THREADS=$threads ECO=$top_eco \
@@ -41,6 +52,8 @@ NEEDS=partition_build step signoff_partition verdict signoff/picrite_cluster.tom
 NEEDS=top_build step signoff_top verdict signoff/picrite.toml $out/picrite
 
 # Own checks
+NEEDS=partition_build step rules_partition make rules LEVEL=picrite_cluster
+NEEDS=top_build step rules_top make rules LEVEL=picrite
 NEEDS=top_build step flat_timing make flat LEVEL=picrite
 NEEDS=partition_build step scan_shift_partition scripts/scan_shift_sim.sh --level picrite_cluster \
   --netlist build/picrite_cluster/6_final.odb --work $out/scan_picrite_cluster
