@@ -23,16 +23,13 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock [join $clock
 # its own corner. extract_parasitics in this session leaves the wires in a form that the router then
 # reads as a second copy of every net (1.2 million violations), and the flow's own extraction read the
 # routed partition's hold 8 ps better than sign-off did.
-# Hold is repaired to a margin that covers the 4 to 6 ps by which hold inside a partition can read worse
-# in flat timing than alone; slew to a margin under the 320 ps limit. A margin of 15 ps took 799 delay
-# cells (2.1% of the area) for 966 endpoints, and the router did not settle around them.
-set eco_hold_margin 6
+# Hold is repaired to a small margin, slew to a margin under the 320 ps limit. A hold margin of 15 ps took
+# 799 delay cells (2.1% of the area) for 966 endpoints, and the router did not settle around them. One of
+# 6 ps put a delay cell on dma_in_valid, whose hold stood at +4.2 ps: this session read its setup as
+# +0.7 ps and sign-off, with the cell's routed wire, as -17.5 ps at SS. With 3 ps that path is left
+# alone. A guard on setup (-setup_margin 30) stopped the repair of every path, the inputs' too.
+set eco_hold_margin 3
 set eco_slew_margin 10
-# Hold buffers stay off paths whose setup slack would fall under this guard. Sign-off times each corner in
-# a session of its own, and picks each corner's reference register for the port budgets alone; this
-# session holds both corners, and its reference register gave an input's setup 24 ps more than sign-off
-# did, so that a hold buffer that it took as free left dma_in_valid 17.5 ps short at SS.
-set eco_setup_guard 30
 set repair 0
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   set repair 1
@@ -87,7 +84,7 @@ if {$repair} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_guard
+  repair_timing -hold -hold_margin $eco_hold_margin
 
   # Legalize the new and resized cells alone
   set locked {}

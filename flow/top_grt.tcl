@@ -20,10 +20,18 @@ set_dont_use $kit_dont_use
 rules_pad_cells $padded_pin_count $padding_sites
 
 # Route globally
+set grt_lower_adjustments {M2 0.5 M3 0.3}
 # Signals take M2 to M7 and the nets above the clock tree's leaves M6 and M7. The reserved M5 and M6
 # tracks are obstructions of the floorplan and count as blocked capacity.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock [join $clock_route_layers -]
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $grt_adjustment
+# The lower layers carry the cells' pins, and the router could not realize the global route's near-full
+# M2 and M3 where C3's wires meet the hub's east corridor: 1,000 of the first routed top's 1,405
+# violations after three passes lay in x 196 to 220 um, y 100 to 120 um, where the bins hold under 2%
+# of cell area. M2 and M3 keep a larger share back, so that the channels' wires climb to M4 to M7.
+foreach {layer adjustment} $grt_lower_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 # At the pin walls' corners the router needs tracks for pin access and the turn into the channel, so
 # the global route plans fewer wires through them.
 foreach box [top_pin_corner_boxes $block $pin_corner_keepout] {
