@@ -75,11 +75,9 @@ set partition_slots {
 set channel_max 12.0
 set strip_min 20.0
 set partition_halo 1.08
-# Half size of the box at each pin wall's corner that holds no top cell, and the share of its tracks on
-# the lower layers that global routing leaves to pin access (the first routed top stalled there)
+# Half size of the box at each pin wall's corner where the rows are cut, so that it holds no top cell
+# (the first routed top stalled there)
 set pin_corner_keepout 5.4
-set pin_corner_layers {M2 M3 M4}
-set pin_corner_adjustment 0.5
 
 # Coefficient SRAMs in the west and east thirds of the hub
 set macro_halo 2.16

@@ -27,17 +27,12 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock [join $clock
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $grt_adjustment
 # The lower layers carry the cells' pins, and the router could not realize the global route's near-full
 # M2 and M3 where C3's wires meet the hub's east corridor: 1,000 of the first routed top's 1,405
-# violations after three passes lay in x 196 to 220 um, y 100 to 120 um, where the bins hold under 2%
-# of cell area. M2 and M3 keep a larger share back, so that the channels' wires climb to M4 to M7.
+# violations after three passes lay in x 196 to 220 um, y 100 to 120 um, in bins that hold under 2% of
+# cell area. M2 and M3 keep a larger share back, so that the channels' wires climb to M4 to M7. (Region
+# adjustments would have kept it to the corners, but they wrap a blocked edge's capacity round to 65,534
+# tracks, GRT-0113, even off the blocks.)
 foreach {layer adjustment} $grt_lower_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-# At the pin walls' corners the router needs tracks for pin access and the turn into the channel, so
-# the global route plans fewer wires through them.
-foreach box [top_pin_corner_boxes $block $pin_corner_keepout] {
-  foreach layer $pin_corner_layers {
-    set_global_routing_region_adjustment $box -layer $layer -adjustment $pin_corner_adjustment
-  }
 }
 set congestion $build_dir/5_1_grt_congestion.rpt
 file delete $congestion

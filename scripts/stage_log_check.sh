@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Stage log check
 # Fails a flow stage whose log shows an unconstrained endpoint, a constraint
-# that matches nothing, an illegal placement or an unconnected supply.
+# that matches nothing, an illegal placement, an unconnected supply or a
+# global-route capacity that wrapped round below zero.
 set -euo pipefail
 
 log=${1:?usage: stage_log_check.sh LOG}
@@ -18,6 +19,7 @@ patterns=(
   'PSM-00(38|39|69)'
   '\[ERROR '
   'Unconnected'
+  'GRT-0113'
 )
 
 failed=0
