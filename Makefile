@@ -148,14 +148,18 @@ $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(OPENROAD) $(DRT_TCL))
 
-# Timing ECO on the routed block, only when the final timing misses
-# With ECO=1 the final stage reads 5_eco.odb in place of 5_route.odb.
-ECO ?= 0
+# Timing ECO on the routed block
+# With ECO=1 the final stage reads 5_eco.odb in place of 5_route.odb. Each
+# level sets its default, so that a goal run without it, such as make rules,
+# does not rebuild the final database from another source.
+picrite_cluster_ECO := 1
+ECO ?= $(or $($(LEVEL)_ECO),0)
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_route.odb)
 
 # ECO_PARASITICS names a folder of sign-off's extraction (SS.spef, FF.spef); with it the stage repairs
-# timing as well, and the files' content joins the stage's inputs.
-ECO_PARASITICS ?=
+# timing as well, and the files' content joins the stage's inputs. It defaults to the level's eco_rc
+# folder where that exists, which make signoff fills from a first sign-off extraction.
+ECO_PARASITICS ?= $(wildcard $(BUILD)/eco_rc)
 ECO_SPEFS := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE

@@ -24,17 +24,20 @@ verdict() {
 mkdir -p $out
 
 # Partition to GDS
-# With the ECO, a first final database is extracted by sign-off alone, and the ECO stage repairs hold
-# and slew from that extraction, which read the inputs' hold 8 ps worse than the flow's own.
-rc=$out/picrite_cluster_rc
-if ((partition_eco)); then
+# With the ECO, a first final database is extracted by sign-off alone into build/picrite_cluster/eco_rc,
+# and the ECO stage repairs hold and slew from that extraction, which read the inputs' hold 8 ps worse
+# than the flow's own. A kept eco_rc folder serves again.
+rc=build/picrite_cluster/eco_rc
+extract() {
+  signoff run signoff/picrite_cluster.toml -j "$jobs" --only parasitics --out $out/picrite_cluster_rc &&
+    mkdir -p $rc && cp $out/picrite_cluster_rc/parasitics/SS.spef $out/picrite_cluster_rc/parasitics/FF.spef $rc/
+}
+if ((partition_eco)) && [[ ! -d $rc ]]; then
   step partition_route make final LEVEL=picrite_cluster NUM_THREADS=$threads ECO=1
-  NEEDS=partition_route step partition_rc signoff run signoff/picrite_cluster.toml -j "$jobs" --only parasitics \
-    --out $rc
-  NEEDS=partition_rc step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads ECO=1 \
-    ECO_PARASITICS=$rc/parasitics
+  NEEDS=partition_route step partition_rc extract
+  NEEDS=partition_rc step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads ECO=1
 else
-  step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads ECO=0
+  step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads ECO=$partition_eco
 fi
 
 # Top to GDS on the routed partition's abstract
