@@ -89,3 +89,13 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - 26,928 cells; 50.3% of the core
+   * - ``eco-cluster-1`` (``handoff.rst``)
+     - 0eba1c1
+     - picrite_cluster
+     - ECO from sign-off's extraction; GDS, views; full sign-off run, SIGNOFF PASS
+     - +6.2 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 26,932 cells; 4 added by the ECO

@@ -13,11 +13,10 @@ hardened once and placed four times in the top level `picrite`.
 ![Placed top level: four partitions, the hub with its two coefficient SRAMs, and the strip under the notch](doc/images/picrite_placed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The
-partition is routed to GDS with its hand-off views, and its full sign-off run
-is recorded with every miss in `signoff/pending`. The top is placed and has
-its clock tree and global route, but its detailed route did not converge, so
-the top's GDS, its sign-off run and the flat timing through the hierarchy are
-open.
+partition `picrite_cluster` is routed to GDS with its hand-off views, and its
+full sign-off run ends `SIGNOFF PASS` (run `eco-cluster-1`). The top level
+`picrite` is rebuilt on that partition; its state is given under Status, and
+every open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -33,30 +32,30 @@ the outline (0, 0), (345.6, 0), (345.6, 138.24), (224.64, 138.24),
 ## Targets and results
 
 Figures come from the runs named in `runs/README.rst`; the partition's are
-from `route-cluster-3` (9cb737f) and its sign-off run, the top's from
-`route-top-1`. The SRAM timing rests on the kit's typical-only views, so
+from `eco-cluster-1` (0eba1c1, recorded at 060b95e) and its sign-off run, the
+top's from `route-top-1` unless marked. The SRAM timing rests on the kit's typical-only views, so
 every slack figure is an estimate, and the top's figures before detailed
 routing use estimated parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +6.3 ps at SS in sign-off; top: +23.1 ps at global route (estimate) | `route-cluster-3`, `route-top-1` |
-| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: -8.6 ps at FF on 5 of 4,273 endpoints (rd_in_data inputs); top: +10.0 ps at global route (estimate) | same |
+| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +6.2 ps at SS in sign-off; top: +23.1 ps at global route (estimate) | `eco-cluster-1`, `route-top-1` |
+| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +1.9 ps in sign-off; top: +10.0 ps at global route (estimate) | same |
 | Throughput | 12 operations, 8 MACs per cycle | 12.000, 8.000 | bench `+test=workload` |
 | Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency`, `scripts/targets.py` |
 | Remote read latency | at most 8 cycles | 7 cycles | same |
 | Partition size | about 26,000 cells (ceiling 52,000) | 26,425 synthesized, `NUM_REGS` = 24 | `synth-sizing` |
 | Top's own size | about 12,000 cells (ceiling 24,000) | 9,705 synthesized | `place-top-1` |
-| Partition utilization | 48% | 47.6% placed, 50.3% at the final database | `scripts/targets.py` on `route-cluster-3` |
+| Partition utilization | 48% | 47.6% placed, 50.3% at the final database | `scripts/targets.py` on `route-cluster-3` (the ECO added four cells) |
 | Top outline | 1.5:1, notch 35% x 40% | 345.6 x 230.4 um, notch 120.96 x 92.16 um | `place-top-1` |
 | Plain top channels | at most 12 um | 11.424 um (C0 to C2), 11.904 um (C2 to C3) | `scripts/targets.py` on `route-top-1` |
-| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 26.9 ps and 218.0 ps (budget 50 and 260 ps); at the top's tree, partitions' registers 397.4 ps and top's 399.9 ps mean at SS (estimate); flat figures not measured | `route-cluster-3`, `route-top-1` |
-| Routing | no violation | partition: 0 router violations, sign-off routing, DRC and LVS pass; top: 12 violations left after 39 passes | same |
+| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 27.0 ps and 218.1 ps at SS (budget 50 and 260 ps); at the top's tree, partitions' registers 397.4 ps and top's 399.9 ps mean at SS (estimate); flat figures not measured | `route-cluster-3`, `route-top-1` |
+| Routing | no violation | partition: 0 router violations, sign-off routing, DRC and LVS pass (`eco-cluster-1`); top: 12 violations left after 39 passes | same |
 | SLVT share | at most 25% | 0.76% of the partition, 0.67% of the block | `scripts/targets.py` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.26% (1.6 mV); top not run | `route-cluster-3` |
-| Power (workload) | none set | partition 12.85 mW at SS on the workload, SRAMs at the specification's 2 mW each (estimate) | `route-cluster-3` |
-| Rules check | clean at both levels | partition: 159 clock segments below M5, 0 unpadded cells, 0 wires on reserved tracks; top not routed | `route-cluster-3` |
-| Scan shift | every chain | partition: 4 chains of 518 and 519 flops pass on the routed netlist; top not run | `route-cluster-3` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.26% (1.63 mV); top not run | `eco-cluster-1` |
+| Power (workload) | none set | partition 12.85 mW at SS on the workload, SRAMs at the specification's 2 mW each (estimate) | `eco-cluster-1` |
+| Rules check | clean at both levels | partition: 159 clock segments below M5, 0 unpadded cells, 0 wires on reserved tracks; top not routed | `eco-cluster-1` |
+| Scan shift | every chain | partition: 4 chains of 518 and 519 flops pass on the routed netlist; top not run | `eco-cluster-1` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make ci` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | `make ci` |
 
@@ -74,16 +73,14 @@ Closed:
 * the four-state reset simulation and the reset edge check
   (`scripts/reset_sim.sh`);
 * the partition to GDS with its LEF, Liberty (one session for each corner),
-  netlist, SPEF and SDC, and its full sign-off run, in which 25 groups pass and only hold and one
-  slew miss (SIGNOFF FAIL, both listed in `signoff/pending`);
+  netlist, SPEF and SDC, after an ECO from sign-off's extraction, and its full
+  sign-off run: `SIGNOFF PASS picrite_cluster: 27 passed` (`eco-cluster-1`);
 * the project's own checks: the rules check (with the partitions' reserved
   tracks in top coordinates), the scan shift simulation, the target script
   and the floorplan check, each seen to fail on a bad input.
 
 Open:
 
-* the partition's hold at its `rd_in_data` inputs (-8.6 ps at FF) and one
-  pin at the slew limit, for a hold ECO from the sign-off parasitics;
 * the rules check on the partition: the router leaves the M5 and M6 guides
   of the register file's gated-clock root nets (159 segments below M5);
 * the partition's utilization at the final database (50.3% against 48%);
@@ -99,8 +96,6 @@ Every open item stands in `signoff/pending` with its figure. The records are
 
 ## Use
 
-## Use
-
 The project needs the machine's `signoff` command (the sign-off), OpenROAD,
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and
 Python 3. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
@@ -108,7 +103,8 @@ Python 3. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks with coverage and mutants, the partition through placement, early sign-off of both levels, floorplan and reset checks |
-| `make final views LEVEL=picrite_cluster ECO=1` | the partition to GDS, its rules check and hand-off views in `build/picrite_cluster/` |
+| `make final views LEVEL=picrite_cluster` | the partition to GDS with its ECO stage, and its hand-off views, in `build/picrite_cluster/`; with `build/picrite_cluster/eco_rc/` holding sign-off's SS and FF extraction, the ECO repairs hold and slew from it |
+| `make rules LEVEL=...` | the rules check of a routed level |
 | `make abstract final LEVEL=picrite PARTITION_DB=build/picrite_cluster/6_final.odb` | the top to GDS on the routed partition's abstract |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, flat timing, scan shift, reset and target checks (hours) |
 | `signoff run signoff/picrite.toml --only lock,design,bench` | the testbench under the sign-off tool |
