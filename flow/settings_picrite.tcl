@@ -150,12 +150,16 @@ foreach vt {L R SL} {
 }
 
 # Timing repair margins in ps
+# Hold at the coefficient SRAMs' data pins lost 13 ps from global route to the routed top
+# (route-top-2), so hold is repaired to 20 ps.
 set setup_margin 20
-set hold_margin 10
+set hold_margin 20
 
 # Slew repair
 # The coefficient word fans out to all four partitions and the slot bits run around C3, so one driver
 # would see 400 um of wire; repair_design left 277 such nets up to 50 ps over the 320 ps limit at global
 # route until it was given a wire length and a margin.
 set repair_max_wire_length 150
-set repair_slew_margin 10
+# In percent of the limit; the routed top (route-top-2) had five drivers up to 9% over the limit where
+# global route had left them 10% under.
+set repair_slew_margin 25

@@ -262,10 +262,12 @@ while {1} {
   foreach root $roots {
     set inst [$root getInst]
     lassign [$inst getLocation] x y
+    # The net takes a name of its own: insert_buffer numbers both alike, and a net and an instance of one
+    # name in one module broke the netlist for Icarus and the SPEF for sign-off.
     set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell $cts_delay_buffer \
       -load_pins [get_pins [$inst getName]/[[$root getMTerm] getName]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_delay -net_name clock_delay]]
+      -buffer_name clock_delay -net_name clock_delay_net]]
     [[$delay findITerm Y] getNet] setSigType CLOCK
     lappend next [$delay findITerm A]
     incr inserted

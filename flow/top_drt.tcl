@@ -12,6 +12,10 @@ if {![grt::have_routes]} {
 }
 
 # Route in detail
+# The router writes a report after each pass; those of an earlier run would otherwise stay beside them.
+foreach old [glob -nocomplain $build_dir/5_route_drc.rpt-*.rpt] {
+  file delete $old
+}
 # The layers and the clock rule come from the database; the reserved tracks are obstructions.
 detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log \
   -drc_report_iter_step 1 -verbose 1

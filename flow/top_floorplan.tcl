@@ -163,6 +163,10 @@ close $input
 
 set placed 0
 set m4_offset 0.012
+lassign [top_m5_strap_tracks] strap_pitch vdd_phase vss_phase
+set strap_phases [list $vdd_phase $vss_phase]
+puts "floorplan: M5 pins keep off tracks $vdd_phase and $vss_phase of every $strap_pitch"
+set last_track {}
 dict for {edge entries} $pins {
   set entries [lsort -integer -index 0 $entries]
   set count [llength $entries]
@@ -193,9 +197,22 @@ dict for {edge entries} $pins {
       set along [expr {$m4_offset + round(($along - $m4_offset) / $m5_pitch) * $m5_pitch}]
       set location [list [dict get $geometry x] $along]
     } else {
-      # M5 tracks away from the reserved phase
+      # M5 tracks away from the reserved phase and off the power straps, which reach the die's edge
+      # (a pin on a strap shorted it to the supply in the first GDS)
+      # (a pin on a strap shorted it to the supply in the first GDS). Each pin takes the first free track
+      # at or after its own place, so pins that a strap pushes along push the next ones.
       set track [expr {round($along / $m5_pitch)}]
       set track [expr {$track - ($track % $reserved_track_period)}]
+      if {[dict exists $last_track $edge]} {
+        set track [expr {max($track, [dict get $last_track $edge] + $reserved_track_period)}]
+      }
+      while {$track % $strap_pitch in $strap_phases} {
+        incr track $reserved_track_period
+      }
+      if {$track * $m5_pitch > $high + 1e-6} {
+        error "floorplan: $edge holds $count pins, which the power straps push past its span"
+      }
+      dict set last_track $edge $track
       set location [list [expr {$track * $m5_pitch}] [dict get $geometry y]]
     }
     place_pin -pin_name [lindex $entry 1] -layer $layer -location $location -pin_size $size -placed_status
