@@ -10,8 +10,19 @@ set_thread_count $::env(NUM_THREADS)
 # 5_eco.odb takes the place of 5_route.odb in the final stage (make final
 # ECO=1). The stage routes again the nets of the router's remaining
 # violations and, given ECO_PARASITICS, repairs timing first.
-kit_read_libs $repair_vts
-read_db $build_dir/5_route.odb
+# The top reads its partition's and SRAMs' views with the kit's, and frees the scan ports for hold
+# repair, as its own stages do, so that shift-mode hold is repaired too.
+set top [expr {$::env(LEVEL) eq "picrite"}]
+if {$top} {
+  source flow/top_views.tcl
+  read_db $build_dir/5_route.odb
+  top_read_libs
+  set free_ports {scan_en scan_mode}
+} else {
+  kit_read_libs $repair_vts
+  read_db $build_dir/5_route.odb
+  set free_ports {}
+}
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 remove_fillers
@@ -84,7 +95,13 @@ if {$repair} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -repair_tns 100
+  if {[llength $free_ports]} {
+    unset_case_analysis [get_ports $free_ports]
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
+  if {[llength $free_ports]} {
+    set_case_analysis 0 [get_ports $free_ports]
+  }
 
   # Legalize the new and resized cells alone
   set locked {}
@@ -176,8 +193,13 @@ if {$dropped || [dict size $changed]} {
   file copy -force $report $build_dir/5_eco_drc.rpt
   puts "eco: nothing to route"
 }
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+# The top fills with decaps as well, as its global route stage does
+if {$top} {
+  filler_placement $fill_cells
+} else {
+  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+}
 global_connect
 check_placement -verbose
 check_antennas -report_file $build_dir/5_eco_antenna.rpt

@@ -150,10 +150,11 @@ foreach vt {L R SL} {
 }
 
 # Timing repair margins in ps
-# Hold at the coefficient SRAMs' data pins lost 13 ps from global route to the routed top
-# (route-top-2), so hold is repaired to 20 ps.
+# Hold at the coefficient SRAMs' data pins lost 13 ps from global route to the routed top (route-top-2),
+# but a 20 ps margin found 3,791 endpoints after the tree and ran out of buffers (RSZ-0060); the last
+# few misses go to the ECO stage, which repairs from sign-off's extraction.
 set setup_margin 20
-set hold_margin 20
+set hold_margin 10
 
 # Slew repair
 # The coefficient word fans out to all four partitions and the slot bits run around C3, so one driver
