@@ -81,3 +81,67 @@ After the ECO, on its final database: the scan shift simulation passed on all
 four chains (519, 518, 518 and 518 flops), and the rules check failed as
 before on 159 clock segments below M5, with no unpadded cell and no signal
 wire on a reserved track.
+
+The top's detailed route
+------------------------
+
+``route-top-1`` had stalled at 12 violations after 39 passes, each late
+pass taking 5 to 10 minutes on one thread. Its per-pass reports placed the
+violations in x 196 to 220 um, y 100 to 120 um, where C3's south-east corner,
+the coefficient SRAM's north-east corner and C1's north-west corner meet; a
+probe of the placed cells there found under 2% of each 4 um bin covered, so
+the violations came from wires, not from cells. The global route had been
+given a flat 5% adjustment on M2 to M7, so it filled M2 and M3 in that
+junction close to their capacity, which the router then could not realize
+between the partitions' pins and obstructions (end-of-line keep-out, metal
+spacing and shorts on M2 to M4).
+
+Two changes went into ``route-top-2``:
+
+* the rows within 5.4 um of each partition corner where a pin wall begins are
+  cut before the taps go in, so no top cell stands where the wall's first
+  wires turn the corner;
+* global route keeps 50% of M2 and 30% of M3 back over the whole die, so that
+  the channels' wires climb to M4 to M7. Kept back only around the corners by
+  region adjustments, the global router wrapped the zero capacity of blocked
+  edges round to 65,534 tracks (``GRT-0113``, 78 to 829 warnings), even with
+  the regions clipped off the partitions and SRAMs; the stage log check now
+  fails on that warning.
+
+The global route of ``route-top-2`` had no overflow, with M2 at 17% and M3 at
+19% of their reduced capacity, and setup -16.5 ps (estimate) on a scan input
+path in func mode. Detailed routing reached zero violations in eight passes
+(13,412, 4,319, 3,272, 245, 21, 1, 1, 0), about 25 minutes.
+
+The final stage of ``route-top-2`` reported, with the flow's extraction::
+
+  final: func at ss: setup WNS 22.9 ps, TNS 0.0 ps; hold WNS 12.7 ps, TNS 0.0 ps
+  final: func at ff: setup WNS 230.2 ps, TNS 0.0 ps; hold WNS -3.4 ps, TNS -6.4 ps
+  final: clock clk at ss: partition pins 148.4/149.8/146.2/145.0 ps, partition registers 353.0 ps (insertion 205.7), top registers 2519 from 320.1 to 381.9, mean 345.6 ps; 1032 port registers within 28.5 ps of the mean
+
+Its sign-off run was stopped after these groups, since each miss called for a
+change before the layout:
+
+=========== ================================================================
+Group       Result
+=========== ================================================================
+lvs         two shorts: six pins on the notch's south edge (``bundle_alu``)
+            sat on M5 power straps, which reach the die's edge
+parasitics  ``clock_delay4034`` to ``4036`` had none: each delay buffer of
+            the clock tree and its net had one name, which also stopped
+            Icarus in the top's scan shift simulation
+electrical  five drivers up to 29 ps over the 320 ps slew limit at SS; 23
+            inputs meet logic with no buffer
+slack       hold -3.4 ps at FF on 4 of 7,016 endpoints, from the DMA request
+            registers into a coefficient SRAM's data pins
+=========== ================================================================
+
+Flat timing of ``route-top-2`` (both netlists with their SPEFs, each
+partition copy read with ``read_spef -path``) found setup -34.4 ps at SS in
+func mode on three endpoints, two of them scan input paths into C1's first
+scan flops (``SI`` pins, timed by the kit's unconditional checks although
+``scan_en`` is held at 0), and hold -3.4 ps at FF. Insertion at SS ranged
+from 320.1 to 381.9 ps over 10,811 registers (skew 61.8 ps), against 595 and
+100 ps. The rules check found 133 clock segments below M6 on the top's trunk
+nets, no unpadded cell and no signal wire on a reserved track, and every
+partition's reserved tracks on the top's.

@@ -23,26 +23,31 @@ verdict() {
 
 mkdir -p $out
 
-# Partition to GDS
-# With the ECO, a first final database is extracted by sign-off alone into build/picrite_cluster/eco_rc,
-# and the ECO stage repairs hold and slew from that extraction, which read the inputs' hold 8 ps worse
-# than the flow's own. A kept eco_rc folder serves again.
-rc=build/picrite_cluster/eco_rc
+# Build one level to GDS: build NAME LEVEL ECO GOALS [MAKE ARGUMENTS...]
+# With the ECO, a first final database is extracted by sign-off alone into build/LEVEL/eco_rc, and the
+# ECO stage repairs hold and slew from that extraction: on the partition it read the inputs' hold 8 ps
+# worse than the flow's own. A kept eco_rc folder serves again.
 extract() {
-  signoff run signoff/picrite_cluster.toml -j "$jobs" --only parasitics --out $out/picrite_cluster_rc &&
-    mkdir -p $rc && cp $out/picrite_cluster_rc/parasitics/SS.spef $out/picrite_cluster_rc/parasitics/FF.spef $rc/
+  local level=$1
+  signoff run signoff/$level.toml -j "$jobs" --only parasitics --out $out/${level}_rc &&
+    mkdir -p build/$level/eco_rc &&
+    cp $out/${level}_rc/parasitics/SS.spef $out/${level}_rc/parasitics/FF.spef build/$level/eco_rc/
 }
-if ((partition_eco)) && [[ ! -d $rc ]]; then
-  step partition_route make final LEVEL=picrite_cluster NUM_THREADS=$threads ECO=1
-  NEEDS=partition_route step partition_rc extract
-  NEEDS=partition_rc step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads ECO=1
-else
-  step partition_build make final views LEVEL=picrite_cluster NUM_THREADS=$threads ECO=$partition_eco
-fi
+build() {
+  local name=$1 level=$2 eco=$3 goals=$4
+  shift 4
+  if ((eco)) && [[ ! -d build/$level/eco_rc ]]; then
+    step ${name}_route make $goals LEVEL=$level NUM_THREADS=$threads ECO=1 "$@"
+    NEEDS=${name}_route step ${name}_rc extract $level
+    NEEDS=${name}_rc step $name make $goals LEVEL=$level NUM_THREADS=$threads ECO=1 "$@"
+  else
+    step $name make $goals LEVEL=$level NUM_THREADS=$threads ECO=$eco "$@"
+  fi
+}
 
-# Top to GDS on the routed partition's abstract
-NEEDS=partition_build step top_build make abstract final LEVEL=picrite NUM_THREADS=$threads ECO=$top_eco \
-  PARTITION_DB=build/picrite_cluster/6_final.odb
+# Partition to GDS with its hand-off views, and the top on the routed partition's abstract
+build partition_build picrite_cluster $partition_eco "final views"
+NEEDS=partition_build build top_build picrite $top_eco "abstract final" PARTITION_DB=build/picrite_cluster/6_final.odb
 
 # Check that the committed supply sources match the routed top's straps
 same_sources() {
