@@ -17,6 +17,7 @@ if {$top} {
   source flow/top_views.tcl
   read_db $build_dir/5_route.odb
   top_read_libs
+  top_clean_instance_names [ord::get_db_block]
   set free_ports {scan_en scan_mode}
 } else {
   kit_read_libs $repair_vts

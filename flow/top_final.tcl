@@ -12,6 +12,7 @@ set source [expr {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne "
 read_db $source
 top_read_libs
 set block [ord::get_db_block]
+puts "final: [top_clean_instance_names $block] instances renamed without brackets inside their names"
 
 # Save the layout
 # The database and the DEF are written before extraction, which drops the router's patches.

@@ -253,3 +253,24 @@ proc top_m5_strap_tracks {} {
   set pitch [dict get $strap_tracks M5]
   return [list $pitch [expr {$first % $pitch}] [expr {($first + $period) % $pitch}]]
 }
+
+# Rename the instances whose names hold a bus index inside them
+# insert_buffer names a port's buffer after the port and appends a number (port_buffer_bundle_alu[0]1),
+# and sign-off's SPEF reader did not match the escaped pin names of 1,030 such nets. Each takes the name
+# with its brackets turned into underscores; returns the number renamed.
+proc top_clean_instance_names {block} {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {\[[0-9]+\].} $name]} {
+      continue
+    }
+    set clean [string map {[ _ ] _} $name]
+    if {[$block findInst $clean] ne "NULL"} {
+      error "top: cannot rename $name, $clean is taken"
+    }
+    $inst rename $clean
+    incr renamed
+  }
+  return $renamed
+}
