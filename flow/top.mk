@@ -72,6 +72,8 @@ picrite_DRT_TCL := flow/top_drt.tcl
 picrite_FINAL_TCL := flow/top_final.tcl
 picrite_COMMON := flow/top_views.tcl $(ABSTRACT_VIEWS)
 picrite_LOG_CHECKED := 4_1_scan 4_2_cts 5_1_grt
+# The routed top takes the ECO stage by default, as the partition does
+picrite_ECO := 1
 
 # Stream out
 # The partition's own GDS is merged in when it exists; until then its LEF abstract stands in, streamed

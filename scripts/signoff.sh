@@ -11,7 +11,7 @@ out=build/signoff
 threads=${NUM_THREADS:-8}
 jobs=${SIGNOFF_JOBS:-8}
 partition_eco=${PARTITION_ECO:-1}
-top_eco=${TOP_ECO:-0}
+top_eco=${TOP_ECO:-1}
 source scripts/steps.sh
 
 # Pass when the sign-off report's verdict is PASS

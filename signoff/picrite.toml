@@ -35,6 +35,13 @@ modes = ["func"]
 input_ns = [0.0, 0.581]
 output_ns = [0.0, 0.581]
 
+# The APB registers are 32-bit words; the interface document gives paddr as a byte address whose
+# bits 1:0 are ignored.
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB byte address bits below the 32-bit word are ignored, as the interface specifies"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
