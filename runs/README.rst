@@ -99,3 +99,23 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - 26,932 cells; 4 added by the ECO
+   * - ``route-top-3`` (``handoff.rst``)
+     - c3c9ca0 with the hold margin of 2cd4e64
+     - picrite
+     - GDS; final report with the flow's extraction
+     - +9.7
+     - 0
+     - -5.3 (FF)
+     - 0
+     - 0 after eight passes
+     - 38,142 um2 of the die at 49%
+   * - ``eco-top-1`` (``handoff.rst``)
+     - 982e4e5
+     - picrite
+     - ECO from sign-off's extraction; GDS; full sign-off run
+     - +9.8 (flow); all slack items pass in sign-off
+     - 0
+     - +3.8 (FF, flow)
+     - 0
+     - 0 after the ECO's reroute
+     - 12 cells added by the ECO

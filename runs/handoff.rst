@@ -145,3 +145,48 @@ from 320.1 to 381.9 ps over 10,811 registers (skew 61.8 ps), against 595 and
 100 ps. The rules check found 133 clock segments below M6 on the top's trunk
 nets, no unpadded cell and no signal wire on a reserved track, and every
 partition's reserved tracks on the top's.
+
+The top after the sign-off fixes
+--------------------------------
+
+``route-top-3`` took the fixes of ``route-top-2``'s sign-off into a new top
+on ``eco-cluster-1``: M5 pins off the strap tracks, a buffer on every input
+that meets logic (524 inputs), a distinct name for each tree delay buffer's
+net, and repair to 25% under the slew limit. A hold margin of 20 ps was tried
+first and stopped the tree stage (3,791 endpoints, ``RSZ-0060``), so the top
+kept 10 ps. The router again reached zero violations in eight passes.
+
+Its first final report read hold at -34.6 ps at FF (TNS -719.2 ps), and
+sign-off's extraction left 1,030 nets without parasitics. Both came from the
+input buffers' names (``port_buffer_bundle_alu[0]1``): the bracket inside an
+instance name was escaped in the SPEF in a form that the readers did not
+match, so those nets were timed without wires. The final and ECO stages now
+rename such instances (515 of them); the final report then read::
+
+  final: func at ss: setup WNS 9.7 ps, TNS 0.0 ps; hold WNS 1.7 ps, TNS 0.0 ps
+  final: func at ff: setup WNS 216.8 ps, TNS 0.0 ps; hold WNS -5.3 ps, TNS -15.9 ps
+
+``eco-top-1`` is the ECO stage on that database, fed with sign-off's SS and
+FF extraction of it. It read setup +9.7 ps and hold -5.3 ps as sign-off
+would, resized one cell, added two slew buffers and ten delay cells, and
+rerouted 26 nets to zero violations. Its final report::
+
+  final: func at ss: setup WNS 9.8 ps, TNS 0.0 ps; hold WNS 17.5 ps, TNS 0.0 ps
+  final: func at ff: setup WNS 216.9 ps, TNS 0.0 ps; hold WNS 3.8 ps, TNS 0.0 ps
+  final: shift at ff: setup WNS 908.8 ps, TNS 0.0 ps; hold WNS 2.3 ps, TNS 0.0 ps
+
+On ``eco-top-1``:
+
+* the scan shift simulation passed on all 20 chains (the partitions' 16 of
+  518 and 519 flops, and the top's four of 79, 838, 838 and 839), through
+  the routed netlists of both levels;
+* flat timing (``make flat``) passed every check but one: setup -27.8 ps at
+  SS in func mode from ``scan_in[15]`` into C3's first scan flop, through
+  the partition's delay cell on that input (210 ps at SS behind a long top
+  wire). ``scan_en`` is held at 0 in func, but the kit's scan flop checks its
+  ``SI`` pin unconditionally. Hold +1.1 ps at FF; insertion 329.5 to
+  422.5 ps at SS over 10,811 registers, skew 93.0 ps, against 595 and
+  100 ps;
+* the rules check found 129 clock segments below M6 on the top's trunk nets,
+  no unpadded cell, no signal wire on a reserved track, and every
+  partition's reserved tracks on the top's.

@@ -35,6 +35,45 @@ modes = ["func"]
 input_ns = [0.0, 0.581]
 output_ns = [0.0, 0.581]
 
+# Crossings between pclk and clk, as the interface document's APB and reset sections specify
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_request", "u_apb_core.ack"]
+reason = "four-phase request and acknowledge of a clk register access, each synchronized into the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_step_control.reset"]
+reason = "the core reset as seen in pclk, synchronized into pclk for the APB's error response"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_n", "u_core_reset_sync.sync_n"]
+reason = "rst_n is synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.meta_n", "u_apb_reset_sync.sync_n"]
+reason = "presetn is synchronized into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_select", "u_apb.core_wdata", "u_apb.core_write"]
+reason = "held steady by the APB side while the synchronized request is high; the core samples them only then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_core.rdata"]
+reason = "held steady by the core while the synchronized acknowledge is high; prdata takes it only then"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cluster*.scan_out"]
+to = ["scan_out"]
+reason = "scan chain outputs: each partition gates its scan_out low with scan_en, held at 0 in func, and its func-mode timing views carry no arc to them"
+
 # The APB registers are 32-bit words; the interface document gives paddr as a byte address whose
 # bits 1:0 are ignored.
 [[allow]]

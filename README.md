@@ -10,13 +10,14 @@ cluster, a 64-bit DMA port into all ten SRAMs and an APB register block. It is
 built in ASAP7 at 860.16 MHz; the cluster partition `picrite_cluster` is
 hardened once and placed four times in the top level `picrite`.
 
-![Placed top level: four partitions, the hub with its two coefficient SRAMs, and the strip under the notch](doc/images/picrite_placed.png)
+![Routed top level: four partitions, the hub with its two coefficient SRAMs, and the top cells in the channels and the strip under the notch](doc/images/picrite_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The
 partition `picrite_cluster` is routed to GDS with its hand-off views, and its
 full sign-off run ends `SIGNOFF PASS` (run `eco-cluster-1`). The top level
-`picrite` is rebuilt on that partition; its state is given under Status, and
-every open item stands in `signoff/pending`.
+`picrite` is routed to GDS on that partition (run `eco-top-1`): its setup,
+hold, LVS, scan shift and flat insertion and skew pass, and its full sign-off
+run leaves the misses listed under Status, each of them in `signoff/pending`.
 
 ## RTL freeze
 
@@ -33,14 +34,13 @@ the outline (0, 0), (345.6, 0), (345.6, 138.24), (224.64, 138.24),
 
 Figures come from the runs named in `runs/README.rst`; the partition's are
 from `eco-cluster-1` (0eba1c1, recorded at 060b95e) and its sign-off run, the
-top's from `route-top-1` unless marked. The SRAM timing rests on the kit's typical-only views, so
-every slack figure is an estimate, and the top's figures before detailed
-routing use estimated parasitics.
+top's from `eco-top-1` (982e4e5) and its sign-off run. The SRAM timing rests
+on the kit's typical-only views, so every slack figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +6.2 ps at SS in sign-off; top: +23.1 ps at global route (estimate) | `eco-cluster-1`, `route-top-1` |
-| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +1.9 ps in sign-off; top: +10.0 ps at global route (estimate) | same |
+| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +6.2 ps in sign-off; top: all 42 slack items pass in sign-off (+9.8 ps in the flow's report); flat: -27.8 ps on one func-mode scan input path | `eco-cluster-1`, `eco-top-1` |
+| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +1.9 ps in sign-off; top: pass in sign-off (+3.8 ps at FF in the flow's report); flat: +1.1 ps at FF | same |
 | Throughput | 12 operations, 8 MACs per cycle | 12.000, 8.000 | bench `+test=workload` |
 | Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency`, `scripts/targets.py` |
 | Remote read latency | at most 8 cycles | 7 cycles | same |
@@ -49,13 +49,13 @@ routing use estimated parasitics.
 | Partition utilization | 48% | 47.6% placed, 50.3% at the final database | `scripts/targets.py` on `route-cluster-3` (the ECO added four cells) |
 | Top outline | 1.5:1, notch 35% x 40% | 345.6 x 230.4 um, notch 120.96 x 92.16 um | `place-top-1` |
 | Plain top channels | at most 12 um | 11.424 um (C0 to C2), 11.904 um (C2 to C3) | `scripts/targets.py` on `route-top-1` |
-| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 27.0 ps and 218.1 ps at SS (budget 50 and 260 ps); at the top's tree, partitions' registers 397.4 ps and top's 399.9 ps mean at SS (estimate); flat figures not measured | `route-cluster-3`, `route-top-1` |
-| Routing | no violation | partition: 0 router violations, sign-off routing, DRC and LVS pass (`eco-cluster-1`); top: 12 violations left after 39 passes | same |
+| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 27.0 ps and 218.1 ps at SS (budget 50 and 260 ps); flat over 10,811 registers: insertion 329.5 to 422.5 ps, skew 93.0 ps at SS | `eco-cluster-1`, `eco-top-1` (`make flat`) |
+| Routing | no violation | partition: 0 router violations, sign-off routing, DRC and LVS pass (`eco-cluster-1`); top: 0 router violations after its ECO, sign-off routing and LVS pass | same |
 | SLVT share | at most 25% | 0.76% of the partition, 0.67% of the block | `scripts/targets.py` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.26% (1.63 mV); top not run | `eco-cluster-1` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.26% (1.63 mV); top 7.09% on VDD, 5.00% on VSS (open) | `eco-cluster-1`, `eco-top-1` |
 | Power (workload) | none set | partition 12.85 mW at SS on the workload, SRAMs at the specification's 2 mW each (estimate) | `eco-cluster-1` |
-| Rules check | clean at both levels | partition: 159 clock segments below M5, 0 unpadded cells, 0 wires on reserved tracks; top not routed | `eco-cluster-1` |
-| Scan shift | every chain | partition: 4 chains of 518 and 519 flops pass on the routed netlist; top not run | `eco-cluster-1` |
+| Rules check | clean at both levels | partition: 159 clock segments below M5; top: 129 below M6; no unpadded cell and no wire on a reserved track at either level | `eco-cluster-1`, `eco-top-1` |
+| Scan shift | every chain | partition: 4 chains pass; top: all 20 chains pass (the partitions' 16 and the top's 4), on the routed netlists | `eco-cluster-1`, `eco-top-1` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make ci` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | `make ci` |
 
@@ -75,24 +75,43 @@ Closed:
 * the partition to GDS with its LEF, Liberty (one session for each corner),
   netlist, SPEF and SDC, after an ECO from sign-off's extraction, and its full
   sign-off run: `SIGNOFF PASS picrite_cluster: 27 passed` (`eco-cluster-1`);
+* the top to GDS on that partition, after an ECO from sign-off's extraction
+  (`eco-top-1`); in its full sign-off run slack (all 42 items), LVS, routing,
+  grid, parasitics, equivalence, RTL match, gate simulation, bench, coverage,
+  mutants and power pass;
+* scan shift through all 20 chains of the routed top and its partitions,
+  and flat hold, insertion and skew through the hierarchy (422.5 ps and
+  93.0 ps at SS against 595 and 100 ps);
 * the project's own checks: the rules check (with the partitions' reserved
-  tracks in top coordinates), the scan shift simulation, the target script
-  and the floorplan check, each seen to fail on a bad input.
+  tracks in top coordinates), the scan shift simulation, flat timing, the
+  target script and the floorplan check, each seen to fail on a bad input.
 
-Open:
+Open, each with its figure and cause in `signoff/pending`:
 
-* the rules check on the partition: the router leaves the M5 and M6 guides
-  of the register file's gated-clock root nets (159 segments below M5);
+* the top's static IR drop: 7.1% on VDD and 5.0% on VSS against 2.5%, worst
+  inside C0 once the partitions draw their own power through their M6 pins;
+* the top's electrical check: seven inputs meet logic without a buffer
+  (reset and top scan inputs), and a slew buffer that the top's ECO added
+  drives 0.45 ns;
+* the top's clock pin slew at TT on one register tree leaf (139 ps against
+  60 ps, 5 pins);
+* `scan_out[0]` to `[15]` unconstrained at the top, since the partition's
+  timing views are written in func mode and carry no arc to its scan outputs;
+* flat timing: one func-mode scan input path at -27.8 ps into a scan flop's
+  `SI` pin, which the kit's cell checks although `scan_en` is held at 0;
+* the rules check at both levels: 159 clock segments below M5 in the
+  partition and 129 below M6 at the top, where the router leaves the trunk
+  layers near pins;
 * the partition's utilization at the final database (50.3% against 48%);
-* the top's detailed route, which stalls at C3's south-east corner, and with
-  it the top's GDS, its sign-off run, flat timing through the hierarchy and
-  the top's scan shift simulation; the top must also be built again on the
-  final partition;
 * the rule that every partition input is registered within 10 um of its pin
   (90 of 471 input registers are farther).
 
-Every open item stands in `signoff/pending` with its figure. The records are
-`runs/closure.rst` and the earlier files in `runs/`.
+The full sign-off run of `eco-top-1` also failed crossings, since the top's
+configuration listed none; the configuration now lists the APB handshake, the
+reset synchronizers, the qualified APB data and the partitions' scan outputs,
+and a crossings-only run on the same database passes (9 of 9 items). The
+top's full run is to be repeated with it. The records are `runs/handoff.rst`
+and the earlier files in `runs/`.
 
 ## Use
 
@@ -105,7 +124,8 @@ Python 3. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make ci` | the test command: function checks with coverage and mutants, the partition through placement, early sign-off of both levels, floorplan and reset checks |
 | `make final views LEVEL=picrite_cluster` | the partition to GDS with its ECO stage, and its hand-off views, in `build/picrite_cluster/`; with `build/picrite_cluster/eco_rc/` holding sign-off's SS and FF extraction, the ECO repairs hold and slew from it |
 | `make rules LEVEL=...` | the rules check of a routed level |
-| `make abstract final LEVEL=picrite PARTITION_DB=build/picrite_cluster/6_final.odb` | the top to GDS on the routed partition's abstract |
+| `make abstract final LEVEL=picrite PARTITION_DB=build/picrite_cluster/6_final.odb` | the top to GDS on the routed partition's abstract, with its ECO stage as at the partition (`build/picrite/eco_rc/`) |
+| `make flat LEVEL=picrite` | flat timing through the hierarchy, both modes at SS and FF, with insertion and skew over every register |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, flat timing, scan shift, reset and target checks (hours) |
 | `signoff run signoff/picrite.toml --only lock,design,bench` | the testbench under the sign-off tool |
 | `scripts/reset_sim.sh` | the four-state reset simulation and the reset edge check |
