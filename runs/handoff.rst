@@ -190,3 +190,36 @@ On ``eco-top-1``:
 * the rules check found 129 clock segments below M6 on the top's trunk nets,
   no unpadded cell, no signal wire on a reserved track, and every
   partition's reserved tracks on the top's.
+
+The full ``signoff run signoff/picrite.toml`` of ``eco-top-1`` ended
+``SIGNOFF FAIL picrite: 24 passed; failed: crossings, ir; open: clocks,
+electrical, constrained``, with DRC (1,806 s), LVS, routing, slack (42 of 42
+items), equivalence, RTL match, gate simulation, mutants, power and levels
+among the passes. Its figures are in ``runs/signoff.csv``.
+
+=========== ================================================================
+Group       Result
+=========== ================================================================
+crossings   816 crossings unlisted: the top's configuration had no
+            ``[[crossing]]`` entry. It now lists them (the APB handshake's
+            two synchronizers, the core reset seen in ``pclk``, both reset
+            synchronizers, the APB data qualified by the handshake, and the
+            partitions' scan outputs), and a crossings-only run on the same
+            database passed 9 of 9 items.
+ir          7.09% on VDD and 5.00% on VSS against 2.5%, worst inside C0
+            (60.9, 63.0 um), with each partition drawing the 12.85 mW of its
+            own run through its M6 pins
+electrical  seven inputs meet logic with no buffer (``dma_rsp_error``,
+            ``presetn``, ``rst_n``, ``scan_in[10]``, ``scan_in[11]`` and two
+            more); ``wire8428``, a slew buffer added by the ECO, drives
+            0.451 ns into ``_11276_``
+clocks      clock pin slew up to 139 ps at TT on the five registers of one
+            leaf (``clkbuf_leaf_31_clk_regs``) against 60 ps
+constrained ``scan_out[0]`` to ``[15]`` unconstrained: the partition's
+            func-mode views carry no arc to its scan outputs
+=========== ================================================================
+
+``scripts/targets.py`` on ``eco-cluster-1`` and ``eco-top-1``: partition
+utilization 50.34% (fail, against 48%), SLVT 0.76% of the partition, 0.06%
+of the top's own cells and 0.67% of the block's 123,390 cells, channels
+11.424 and 11.904 um, remote latencies 3 and 7 cycles.

@@ -46,12 +46,12 @@ on the kit's typical-only views, so every slack figure is an estimate.
 | Remote read latency | at most 8 cycles | 7 cycles | same |
 | Partition size | about 26,000 cells (ceiling 52,000) | 26,425 synthesized, `NUM_REGS` = 24 | `synth-sizing` |
 | Top's own size | about 12,000 cells (ceiling 24,000) | 9,705 synthesized | `place-top-1` |
-| Partition utilization | 48% | 47.6% placed, 50.3% at the final database | `scripts/targets.py` on `route-cluster-3` (the ECO added four cells) |
+| Partition utilization | 48% | 47.6% placed, 50.34% at the final database | `scripts/targets.py` on `eco-cluster-1` |
 | Top outline | 1.5:1, notch 35% x 40% | 345.6 x 230.4 um, notch 120.96 x 92.16 um | `place-top-1` |
-| Plain top channels | at most 12 um | 11.424 um (C0 to C2), 11.904 um (C2 to C3) | `scripts/targets.py` on `route-top-1` |
+| Plain top channels | at most 12 um | 11.424 um (C0 to C2), 11.904 um (C2 to C3) | `scripts/targets.py` on `eco-top-1` |
 | Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 27.0 ps and 218.1 ps at SS (budget 50 and 260 ps); flat over 10,811 registers: insertion 329.5 to 422.5 ps, skew 93.0 ps at SS | `eco-cluster-1`, `eco-top-1` (`make flat`) |
 | Routing | no violation | partition: 0 router violations, sign-off routing, DRC and LVS pass (`eco-cluster-1`); top: 0 router violations after its ECO, sign-off routing and LVS pass | same |
-| SLVT share | at most 25% | 0.76% of the partition, 0.67% of the block | `scripts/targets.py` |
+| SLVT share | at most 25% | 0.76% of the partition, 0.06% of the top's own cells, 0.67% of the block (123,390 cells) | `scripts/targets.py` on `eco-top-1` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.26% (1.63 mV); top 7.09% on VDD, 5.00% on VSS (open) | `eco-cluster-1`, `eco-top-1` |
 | Power (workload) | none set | partition 12.85 mW at SS on the workload, SRAMs at the specification's 2 mW each (estimate) | `eco-cluster-1` |
 | Rules check | clean at both levels | partition: 159 clock segments below M5; top: 129 below M6; no unpadded cell and no wire on a reserved track at either level | `eco-cluster-1`, `eco-top-1` |
@@ -76,9 +76,10 @@ Closed:
   netlist, SPEF and SDC, after an ECO from sign-off's extraction, and its full
   sign-off run: `SIGNOFF PASS picrite_cluster: 27 passed` (`eco-cluster-1`);
 * the top to GDS on that partition, after an ECO from sign-off's extraction
-  (`eco-top-1`); in its full sign-off run slack (all 42 items), LVS, routing,
-  grid, parasitics, equivalence, RTL match, gate simulation, bench, coverage,
-  mutants and power pass;
+  (`eco-top-1`); its full sign-off run passed 24 groups, among them slack
+  (all 42 items), DRC, LVS, routing, grid, parasitics, equivalence, RTL
+  match, gate simulation, bench, coverage, mutants, power and levels, failed
+  crossings and IR, and left clocks, electrical and constrained open;
 * scan shift through all 20 chains of the routed top and its partitions,
   and flat hold, insertion and skew through the hierarchy (422.5 ps and
   93.0 ps at SS against 595 and 100 ps);
