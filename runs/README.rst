@@ -119,3 +119,13 @@ The record of each run is the file named in the first column.
      - 0
      - 0 after the ECO's reroute
      - 12 cells added by the ECO
+   * - ``signoff-release-1`` (``handoff.rst``)
+     - feee351
+     - both
+     - make signoff on the cached build: partition SIGNOFF PASS, top SIGNOFF OPEN (ir, clocks, electrical, constrained)
+     - top: all slack items pass
+     - 0
+     - flat +1.1 (FF)
+     - 0
+     - 0; DRC passes at both levels
+     - 123,390 cells in the block

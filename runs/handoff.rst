@@ -223,3 +223,33 @@ constrained ``scan_out[0]`` to ``[15]`` unconstrained: the partition's
 utilization 50.34% (fail, against 48%), SLVT 0.76% of the partition, 0.06%
 of the top's own cells and 0.67% of the block's 123,390 cells, channels
 11.424 and 11.904 um, remote latencies 3 and 7 cycles.
+
+``make signoff`` on the cached build
+------------------------------------
+
+``make signoff`` ran end to end at commit feee351 (``signoff-release-1``),
+with every stage of both levels up to date in the build folder, so no stage
+was rebuilt: it printed ``signoff: 7 passed, 5 failed``.
+
+================== =========================================================
+Step               Result
+================== =========================================================
+partition_build    up to date (``eco-cluster-1``)
+top_build          up to date (``eco-top-1``)
+bumps              the committed supply sources equal the routed top's
+signoff_partition  ``SIGNOFF PASS picrite_cluster: 27 passed``
+signoff_top        ``SIGNOFF OPEN picrite: 25 passed; open: ir, clocks,
+                   electrical, constrained``; crossings now pass with the
+                   listed entries, and DRC passes
+rules_partition    fail: 159 clock segments below M5
+rules_top          fail: 129 clock segments below M6
+flat_timing        fail: func setup -27.8 ps at SS on ``scan_in[15]`` into
+                   C3's first scan flop; hold +1.1 ps at FF, insertion
+                   422.5 ps and skew 93.0 ps at SS
+scan_shift_*       pass: 4 chains in the partition, 20 at the top
+reset_sim          pass
+targets            fail: partition utilization 50.34% against 48%
+================== =========================================================
+
+Each failure stands in ``signoff/pending``. A ``make signoff`` from an empty
+build folder, which rebuilds both levels first, was not run.

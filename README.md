@@ -16,8 +16,12 @@ The design is **not signed off**. The RTL is frozen (see below). The
 partition `picrite_cluster` is routed to GDS with its hand-off views, and its
 full sign-off run ends `SIGNOFF PASS` (run `eco-cluster-1`). The top level
 `picrite` is routed to GDS on that partition (run `eco-top-1`): its setup,
-hold, LVS, scan shift and flat insertion and skew pass, and its full sign-off
-run leaves the misses listed under Status, each of them in `signoff/pending`.
+hold, DRC, LVS, crossings, scan shift and flat insertion and skew pass, and
+its full sign-off run ends `SIGNOFF OPEN picrite: 25 passed; open: ir,
+clocks, electrical, constrained`, each open item listed in `signoff/pending`
+and under Status. `make signoff` ran end to end on the cached build at
+commit feee351 (`signoff-release-1`); a run from an empty build folder was
+not made.
 
 ## RTL freeze
 
@@ -76,10 +80,11 @@ Closed:
   netlist, SPEF and SDC, after an ECO from sign-off's extraction, and its full
   sign-off run: `SIGNOFF PASS picrite_cluster: 27 passed` (`eco-cluster-1`);
 * the top to GDS on that partition, after an ECO from sign-off's extraction
-  (`eco-top-1`); its full sign-off run passed 24 groups, among them slack
-  (all 42 items), DRC, LVS, routing, grid, parasitics, equivalence, RTL
-  match, gate simulation, bench, coverage, mutants, power and levels, failed
-  crossings and IR, and left clocks, electrical and constrained open;
+  (`eco-top-1`); its full sign-off run in `make signoff` passed 25 groups,
+  among them slack (all 42 items), DRC, LVS, crossings, routing, grid,
+  parasitics, equivalence, RTL match, gate simulation, bench, coverage,
+  mutants, power and levels, and left IR, clocks, electrical and
+  constrained open;
 * scan shift through all 20 chains of the routed top and its partitions,
   and flat hold, insertion and skew through the hierarchy (422.5 ps and
   93.0 ps at SS against 595 and 100 ps);
@@ -107,12 +112,7 @@ Open, each with its figure and cause in `signoff/pending`:
 * the rule that every partition input is registered within 10 um of its pin
   (90 of 471 input registers are farther).
 
-The full sign-off run of `eco-top-1` also failed crossings, since the top's
-configuration listed none; the configuration now lists the APB handshake, the
-reset synchronizers, the qualified APB data and the partitions' scan outputs,
-and a crossings-only run on the same database passes (9 of 9 items). The
-top's full run is to be repeated with it. The records are `runs/handoff.rst`
-and the earlier files in `runs/`.
+The records are `runs/handoff.rst` and the earlier files in `runs/`.
 
 ## Use
 
