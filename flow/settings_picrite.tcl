@@ -143,6 +143,11 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 set cts_balance_tolerance 8.0
 set cts_delay_limit 40
+# Each coefficient SRAM's clock pin gets a leaf buffer of its own, this far outside the macro's edge in um,
+# with at most this many delay buffers in front of it.
+set cts_sram_buffer BUFx4_ASAP7_75t_L
+set cts_sram_buffer_gap 1.0
+set cts_sram_delay_limit 6
 
 # Global route
 # The channel throats below C2's and C3's ports carry each partition's 530 wires through 12 um. At the

@@ -285,8 +285,13 @@ while {1} {
 report_clock_figures "balanced"
 
 # Hang the SRAM clock pins on the register tree
-# Each takes the leaf net nearest its pin among the ungated ones, behind no clock gate, whose registers
-# are within the tolerance of the registers' mean.
+# Each SRAM gets a leaf buffer of its own beside its clock pin. Joined to a leaf net itself, as before,
+# an SRAM stretched that net across the hub (92 x 89 um), and the leaf's register pins read 85 ps of
+# slew at TT against 60. The buffer is driven from the net above the leaf buffer nearest the pin, among
+# the ungated ones, behind no clock gate, whose registers are within the tolerance of the registers'
+# mean; where that clocks the SRAM later than the mean by more than the tolerance, from the next net up
+# that does not, or else from the one nearest the mean. Delay buffers then go in front of the SRAM's
+# buffer while it is clocked earlier than the mean by more than the tolerance.
 set register_mean [dict get [clock_figures ss] registers]
 set leaves {}
 set pending [buffer_loads $trunk_net]
@@ -308,28 +313,99 @@ while {[llength $pending]} {
     }
   }
   if {[llength $times] && abs([mean $times] - $register_mean) <= $cts_balance_tolerance} {
-    lappend leaves [list $below [$buffer getLocation] [mean $times]]
+    lappend leaves [list $buffer [mean $times]]
   }
 }
 if {![llength $leaves]} {
   error "cts: no ungated leaf net within $cts_balance_tolerance ps of the registers' mean for the SRAMs"
 }
+set sram_buffer_master [[ord::get_db] findMaster $cts_sram_buffer]
+if {$sram_buffer_master eq "NULL"} {
+  error "cts: no master $cts_sram_buffer for the SRAM clock buffers"
+}
+set sram_index 0
 foreach iterm $srams {
   set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance inf
   foreach leaf $leaves {
-    lassign $leaf net point time
-    set distance [expr {abs([lindex $point 0] - [$box xMin]) + abs([lindex $point 1] - [$box yMin])}]
+    lassign $leaf buffer time
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  lassign $best net point time
-  $iterm connect $net
-  puts [format "cts: %s/clk on %s, %.1f um away, its registers at %.1f ps" [[$iterm getInst] getName] \
-    [$net getName] [ord::dbu_to_microns $best_distance] $time]
+  lassign $best leaf_buffer time
+  # The nets above the leaf buffer, up to the trunk
+  set candidates {}
+  set net [[$leaf_buffer findITerm A] getNet]
+  while {$net ne "NULL" && $net ne $trunk_net} {
+    lappend candidates $net
+    set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      break
+    }
+    set net [[lindex [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+  }
+  set sram_buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_driver_$sram_index]
+  set sram_net [odb::dbNet_create $block clock_sram_$sram_index]
+  $sram_net setSigType CLOCK
+  [$sram_buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  # Beside the pin, outside the macro: the SRAMs' pins are on their west edge.
+  set inst_box [[$iterm getInst] getBBox]
+  set buffer_x [expr {$pin_x < ([$inst_box xMin] + [$inst_box xMax]) / 2 ?
+    [$inst_box xMin] - round($cts_sram_buffer_gap * [$block getDefUnits]) - [$sram_buffer_master getWidth] :
+    [$inst_box xMax] + round($cts_sram_buffer_gap * [$block getDefUnits])}]
+  $sram_buffer setLocation $buffer_x $pin_y
+  $sram_buffer setPlacementStatus PLACED
+  set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set parent ""
+  set nearest inf
+  foreach net $candidates {
+    set input [$sram_buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [dict get [clock_arrivals $sram_pin] ss]
+    if {abs($arrival - $register_mean) < $nearest} {
+      set parent $net
+      set nearest [expr {abs($arrival - $register_mean)}]
+    }
+    if {$arrival - $register_mean <= $cts_balance_tolerance} {
+      set parent $net
+      break
+    }
+  }
+  if {[[$sram_buffer findITerm A] getNet] ne $parent} {
+    [$sram_buffer findITerm A] disconnect
+    [$sram_buffer findITerm A] connect $parent
+  }
+  estimate_parasitics -placement
+  set arrival [dict get [clock_arrivals $sram_pin] ss]
+  set delays 0
+  set front [$sram_buffer findITerm A]
+  while {$register_mean - $arrival > $cts_balance_tolerance && $delays < $cts_sram_delay_limit} {
+    set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell $cts_delay_buffer \
+      -load_pins [get_pins [[$front getInst] getName]/A] \
+      -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name clock_sram_delay -net_name clock_sram_delay_net]]
+    [[$delay findITerm Y] getNet] setSigType CLOCK
+    set front [$delay findITerm A]
+    incr delays
+    estimate_parasitics -placement
+    set arrival [dict get [clock_arrivals $sram_pin] ss]
+  }
+  puts [format "cts: %s/clk on its own %s from %s, whose leaf buffer stands %.1f um away;\
+    %.1f ps at SS after %d delay buffers, the registers' mean %.1f ps" [[$iterm getInst] getName] \
+    $cts_sram_buffer [$parent getName] [ord::dbu_to_microns $best_distance] $arrival $delays $register_mean]
+  incr sram_index
 }
 
 # Give the nets above the leaf level the clock rule

@@ -138,6 +138,61 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen -skip_trim
 
+# Carry the M8 straps north of the notch to its west edge
+# pdngen ends them at the wide-metal spacing of 1.0 um from the notch, and so they miss the M7 strap that
+# runs in the last micron before it. In eco-top-2 that VDD strap reached M8 only south of the notch, and
+# the channel's cells, whose M5 and M6 straps stop at C3's halo before the next M7 strap west, read
+# 16.0 mV (2.54%) of static drop. Each such M8 strap is drawn on to the die's edge, as at the die's outer
+# edges, and takes the M7-M8 via of the grid where it crosses an M7 strap of its net.
+set notch_edge [ord::microns_to_dbu $notch_x]
+set notch_floor [ord::microns_to_dbu $notch_y]
+set reach [ord::microns_to_dbu [expr {$core_margin + 0.1}]]
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+foreach net {VDD VSS} {
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  set m7_straps {}
+  set m8_ends {}
+  set via78 ""
+  foreach wire [$swire getWires] {
+    if {[$wire isVia]} {
+      set via [$wire getBlockVia]
+      if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M7" && [[$via getTopLayer] getName] eq "M8"} {
+        set via78 $via
+      }
+      continue
+    }
+    set layer [$wire getTechLayer]
+    if {$layer eq $m7 && [$wire xMax] <= $notch_edge && [$wire xMin] >= $notch_edge - $reach} {
+      lappend m7_straps $wire
+    } elseif {$layer eq $m8 && [$wire yMin] >= $notch_floor && [$wire xMax] < $notch_edge
+        && [$wire xMax] >= $notch_edge - $reach} {
+      lappend m8_ends $wire
+    }
+  }
+  if {[llength $m7_straps] && $via78 eq ""} {
+    error "pdn: no M7-M8 via on $net to copy at the notch"
+  }
+  set vias 0
+  foreach wire $m8_ends {
+    # The strap is drawn again whole, so that it stays one shape.
+    set x0 [$wire xMin]
+    set x1 [$wire xMax]
+    set y0 [$wire yMin]
+    set y1 [$wire yMax]
+    set direction [$wire getDirection]
+    odb::dbSBox_destroy $wire
+    odb::dbSBox_create $swire $m8 $x0 $y0 $notch_edge $y1 STRIPE $direction
+    foreach strap $m7_straps {
+      if {[$strap yMin] <= $y0 && [$strap yMax] >= $y1 && [$strap xMin] >= $x1} {
+        odb::dbSBox_create $swire $via78 [expr {([$strap xMin] + [$strap xMax]) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+        incr vias
+      }
+    }
+  }
+  puts "pdn: [llength $m8_ends] $net M8 straps drawn on to the notch's west edge, $vias M7-M8 vias added there"
+}
+
 # Join the M5 and M6 straps
 # pdngen keeps every via inside the crossing of its two straps, and a minimum-width crossing cannot hold
 # the V5 enclosure (PDN-0110). The kit's VIA56 extends along each strap instead, so it is dropped on every

@@ -45,9 +45,43 @@ build() {
   fi
 }
 
-# Partition to GDS with its hand-off views, and the top on the routed partition's abstract
+# Partition to GDS with its hand-off views
 build partition_build picrite_cluster $partition_eco "final views"
+
+# The partition's sign-off and own checks run beside the top's build
+# They read only the partition's files, which the top's build does not write. Their verdicts come back
+# through a file; a missing verdict counts as failed.
+partition_steps=(signoff_partition rules_partition scan_shift_partition)
+partition_checks() {
+  NEEDS=partition_build step signoff_partition verdict signoff/picrite_cluster.toml $out/picrite_cluster
+  NEEDS=partition_build step rules_partition make rules LEVEL=picrite_cluster
+  NEEDS=partition_build step scan_shift_partition scripts/scan_shift_sim.sh --level picrite_cluster \
+    --netlist build/picrite_cluster/6_final.odb --work $out/scan_picrite_cluster
+  for name in "${partition_steps[@]}"; do
+    echo "$name ${result[$name]:-fail}"
+  done > $out/partition_steps.txt
+}
+rm -f $out/partition_steps.txt
+partition_checks > $out/partition_steps.log 2>&1 &
+partition_pid=$!
+
+# The top on the routed partition's abstract
 NEEDS=partition_build build top_build picrite $top_eco "abstract final" PARTITION_DB=build/picrite_cluster/6_final.odb
+
+# Join the partition's checks
+wait $partition_pid
+cat $out/partition_steps.log
+for name in "${partition_steps[@]}"; do
+  verdict=$(awk -v name=$name '$1 == name {print $2}' $out/partition_steps.txt 2>/dev/null)
+  if [[ $verdict == pass ]]; then
+    result[$name]=pass
+    passed=$((passed + 1))
+  else
+    echo "== $name: FAILED (${verdict:-no verdict})"
+    result[$name]=fail
+    failed=$((failed + 1))
+  fi
+done
 
 # Check that the committed supply sources match the routed top's straps
 same_sources() {
@@ -56,15 +90,11 @@ same_sources() {
 NEEDS=top_build step bumps same_sources
 
 # Sign-off of each level
-NEEDS=partition_build step signoff_partition verdict signoff/picrite_cluster.toml $out/picrite_cluster
 NEEDS=top_build step signoff_top verdict signoff/picrite.toml $out/picrite
 
 # Own checks
-NEEDS=partition_build step rules_partition make rules LEVEL=picrite_cluster
 NEEDS=top_build step rules_top make rules LEVEL=picrite
 NEEDS=top_build step flat_timing make flat LEVEL=picrite
-NEEDS=partition_build step scan_shift_partition scripts/scan_shift_sim.sh --level picrite_cluster \
-  --netlist build/picrite_cluster/6_final.odb --work $out/scan_picrite_cluster
 NEEDS=top_build step scan_shift_top scripts/scan_shift_sim.sh --level picrite \
   --netlist build/picrite/6_final.odb --partition-netlist build/picrite_cluster/6_final.odb \
   --work $out/scan_picrite
