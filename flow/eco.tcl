@@ -47,6 +47,7 @@ set eco_mend_cell HB1xp67_ASAP7_75t_L
 set eco_mend_setup_room 25
 set eco_clock_slew 100
 set eco_clock_buffer BUFx16f_ASAP7_75t_L
+set eco_access_rounds 3
 set repair 0
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   set repair 1
@@ -271,16 +272,60 @@ puts "eco: [dict size $changed] nets to route, wires of $dropped dropped"
 # The router takes every net that has guides, so the nets that keep their
 # wires lose their guides first. With nothing to route the router is not run,
 # since it stops on a design without guides (DRT-0626).
+# A pin that the router finds without an access point stops it (DRT-1231): on the top it was the scan
+# enable pin of a register that the ECO had not touched. The net of each such pin then loses its wires and
+# gets its guides back, and the route runs again, at most eco_access_rounds times.
 if {$dropped || [dict size $changed]} {
   set kept 0
+  set saved_guides [dict create]
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+          [$guide isConnectedToTerm] [$guide isJumper]]
+      }
+      dict set saved_guides [$net getName] $guides
       $net clearGuides
       incr kept
     }
   }
   puts "eco: guides of $kept routed nets cleared"
-  detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set routed_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [lmap {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $routed_log] {set pin}]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $round > $eco_access_rounds} {
+      error "eco: detailed route stopped in round $round: $message"
+    }
+    foreach pin [lsort -unique $pins] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin without access point"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL" || ![dict exists $saved_guides [$net getName]]} {
+        error "eco: the pin $pin without access point has no routed net to route again"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      foreach guide [dict get $saved_guides [$net getName]] {
+        lassign $guide layer via_layer box congested term jumper
+        set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $restored setIsConnectedToTerm $term
+        $restored setIsJumper $jumper
+      }
+      dict unset saved_guides [$net getName]
+      puts "eco: round $round: $pin has no access point; its net [$net getName] is routed again"
+    }
+  }
 } else {
   file copy -force $report $build_dir/5_eco_drc.rpt
   puts "eco: nothing to route"
