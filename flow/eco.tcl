@@ -257,6 +257,26 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
 }
 puts "eco: $violations router violations in $report"
 
+# Add the nets of the pins that an earlier round's router found without an access point
+set access_file $build_dir/5_eco_access.txt
+set access_round [expr {[info exists ::env(ECO_ACCESS_ROUND)] ? $::env(ECO_ACCESS_ROUND) : 0}]
+if {$access_round == 0} {
+  file delete $access_file
+} else {
+  set input [open $access_file]
+  foreach pin [split [string trim [read $input]] \n] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net at the pin $pin from $access_file"
+    }
+    dict set changed [[$iterm getNet] getName] 1
+  }
+  close $input
+  puts "eco: round [expr {$access_round + 1}], with the nets of the pins in $access_file"
+}
+
 # Drop the wires of the changed nets
 set dropped 0
 foreach name [dict keys $changed] {
@@ -273,58 +293,36 @@ puts "eco: [dict size $changed] nets to route, wires of $dropped dropped"
 # wires lose their guides first. With nothing to route the router is not run,
 # since it stops on a design without guides (DRT-0626).
 # A pin that the router finds without an access point stops it (DRT-1231): on the top it was the scan
-# enable pin of a register that the ECO had not touched. The net of each such pin then loses its wires and
-# gets its guides back, and the route runs again, at most eco_access_rounds times.
+# enable pin of a register that the ECO had not touched. The stage then runs again in a new session,
+# which drops the wires of each such pin's net as well (listed in 5_eco_access.txt), at most
+# eco_access_rounds times. A second detailed route in the session of the first one, after its error,
+# left 53 to 89 violations, shorts among them, in nets that the first had not reached.
 if {$dropped || [dict size $changed]} {
   set kept 0
-  set saved_guides [dict create]
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
-      set guides {}
-      foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-          [$guide isConnectedToTerm] [$guide isJumper]]
-      }
-      dict set saved_guides [$net getName] $guides
       $net clearGuides
       incr kept
     }
   }
   puts "eco: guides of $kept routed nets cleared"
-  for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set routed_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set routed_log [utl::teeStringEnd]
+  if {$failed} {
     set pins [lmap {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $routed_log] {set pin}]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $round > $eco_access_rounds} {
-      error "eco: detailed route stopped in round $round: $message"
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $access_round >= $eco_access_rounds} {
+      error "eco: detailed route stopped in round [expr {$access_round + 1}]: $message"
     }
+    set output [open $access_file a]
     foreach pin [lsort -unique $pins] {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for the pin $pin without access point"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      if {$net eq "NULL" || ![dict exists $saved_guides [$net getName]]} {
-        error "eco: the pin $pin without access point has no routed net to route again"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      foreach guide [dict get $saved_guides [$net getName]] {
-        lassign $guide layer via_layer box congested term jumper
-        set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $restored setIsConnectedToTerm $term
-        $restored setIsJumper $jumper
-      }
-      dict unset saved_guides [$net getName]
-      puts "eco: round $round: $pin has no access point; its net [$net getName] is routed again"
+      puts $output $pin
+      puts "eco: round [expr {$access_round + 1}]: $pin has no access point; the stage runs again with its net"
     }
+    close $output
+    set ::env(ECO_ACCESS_ROUND) [expr {$access_round + 1}]
+    exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) flow/eco.tcl >@ stdout 2>@ stderr
+    exit 0
   }
 } else {
   file copy -force $report $build_dir/5_eco_drc.rpt
