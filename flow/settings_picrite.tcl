@@ -150,8 +150,6 @@ set cts_sram_buffer_gap 1.0
 set cts_sram_delay_limit 6
 
 # Global route
-# M5 and M6 are closed in a band this wide, in um, outside each partition edge.
-set partition_edge_band 0.5
 # The channel throats below C2's and C3's ports carry each partition's 530 wires through 12 um. At the
 # kit's 0.25 they overflowed by 1,254 with 13% of the die's tracks in use; at 0.05 nothing overflowed.
 set grt_adjustment 0.05

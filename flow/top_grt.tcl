@@ -19,43 +19,6 @@ set_wire_rc -clock -layer [lindex $clock_route_layers 0]
 set_dont_use $kit_dont_use
 rules_pad_cells $padded_pin_count $padding_sites
 
-# Keep M5 and M6 off the partitions' edges
-# The partitions' M5 and M6 obstructions reach their edges. The detailed route of the top left one
-# violation that it could not clear in 64 passes, an M6 end of C3's port net rr_out_data[98] at the
-# partition's edge (202.944, 128.048 um), and the ECO that routed that net again then left 53 to 89
-# violations in the throat south of C3's corner. A band outside each partition edge is closed on M5 and
-# M6, so that the ports leave on M4 before they climb.
-set edge_bands 0
-set band [ord::microns_to_dbu $partition_edge_band]
-set die [$block getDieArea]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $partition} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  foreach edge [list [list [expr {$x0 - $band}] [expr {$y0 - $band}] $x0 [expr {$y1 + $band}]] \
-      [list $x1 [expr {$y0 - $band}] [expr {$x1 + $band}] [expr {$y1 + $band}]] \
-      [list $x0 [expr {$y0 - $band}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $band}]]] {
-    lassign $edge bx0 by0 bx1 by1
-    set bx0 [expr {max($bx0, [$die xMin])}]
-    set by0 [expr {max($by0, [$die yMin])}]
-    set bx1 [expr {min($bx1, [$die xMax])}]
-    set by1 [expr {min($by1, [$die yMax])}]
-    if {$bx1 <= $bx0 || $by1 <= $by0} {
-      continue
-    }
-    foreach layer {M5 M6} {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $bx0 $by0 $bx1 $by1
-      incr edge_bands
-    }
-  }
-}
-puts [format "grt: %d obstructions of %.2f um on M5 and M6 along the partitions' edges" $edge_bands $partition_edge_band]
-
 # Route globally
 set grt_lower_adjustments {M2 0.5 M3 0.3}
 # Signals take M2 to M7 and the nets above the clock tree's leaves M6 and M7. The reserved M5 and M6
