@@ -42,6 +42,22 @@ set ::writing_timing_model 1
 set ::clock_tree_built $tree_built
 read_sdc $::env(SDC_FILE)
 
+# Input slew of the model
+# write_timing_model gives each data input one scalar setup time and one hold time, taken at the input
+# slew of the session. Written at no slew, the model read eco-top-2's slowest path into a partition
+# input 38 ps better than flat timing did: the top drove that input at 162 ps, and the partition's first
+# hold buffer then took 174.5 ps. With a limit above 0, setup times are taken at that slew and hold times
+# at none, and every data input gets the limit as its max_transition, which the top's repair and
+# sign-off's electrical check then hold it to. 0 writes the model at no slew, as release 1.0 did; 150 ps
+# was tried on the top, which then met flat timing and missed the limit on 4 inputs (the run record of
+# the release).
+set input_slew_limit 0.0
+set data_inputs [all_inputs -no_clocks]
+if {$input_slew_limit > 0} {
+  set_input_transition -max $input_slew_limit $data_inputs
+  set_input_transition -min 0 $data_inputs
+}
+
 # Parasitics
 # A routed partition is extracted; a placed one is estimated from its placement.
 set routed 0
@@ -68,7 +84,40 @@ puts "abstract: clock [expr {$tree_built ? "propagated through the partition's t
 # Write the timing model
 set lib_file [file join $out_dir ${design_top}_$corner.lib]
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $lib_file
-puts "abstract: wrote $lib_file"
+
+# Give every data input the slew limit at which its setup time was taken
+if {$input_slew_limit > 0} {
+  set input [open $lib_file]
+  set text [read $input]
+  close $input
+  set data_names [dict create]
+  foreach port $data_inputs {
+    dict set data_names [get_full_name $port] 1
+  }
+  set limited 0
+  set pin ""
+  set lines {}
+  foreach line [split $text \n] {
+    lappend lines $line
+    if {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[dict exists $data_names $pin] && [regexp {^(\s*)direction : input;} $line -> indent]} {
+      lappend lines [format "%smax_transition : %.1f;" $indent $input_slew_limit]
+      incr limited
+    }
+  }
+  if {$limited != [llength $data_inputs]} {
+    error "abstract: gave $limited pins the slew limit, but the partition has [llength $data_inputs] data inputs"
+  }
+  set output [open $lib_file w]
+  puts -nonewline $output [join $lines \n]
+  close $output
+  puts "abstract: wrote $lib_file, with setup times at $input_slew_limit ps of input slew and that limit on $limited data inputs"
+} else {
+  puts "abstract: wrote $lib_file, at no input slew"
+}
 
 # Measure the clock insertion to the registers
 # The model's clock tree path is taken at an ideal clock edge on the pin, which left it 60 ps under the
