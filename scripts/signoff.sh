@@ -65,8 +65,8 @@ rm -f $out/partition_steps.txt
 partition_checks > $out/partition_steps.log 2>&1 &
 partition_pid=$!
 
-# The top on the routed partition's abstract
-NEEDS=partition_build build top_build picrite $top_eco "abstract final" PARTITION_DB=build/picrite_cluster/6_final.odb
+# The top on the routed partition's abstract, with its hand-off views
+NEEDS=partition_build build top_build picrite $top_eco "abstract final views" PARTITION_DB=build/picrite_cluster/6_final.odb
 
 # Join the partition's checks
 wait $partition_pid
