@@ -128,9 +128,10 @@ and sign-off runs recorded in ``runs/``.
      - The drop is shared as 0.5% in a partition and 2.5% in the top, the two
        coefficient SRAMs sit apart in the hub with straps over them, and the
        bumps are modelled by their pad footprints.
-     - The ir check of each level: the partition drops 0.26% in
-       ``route-cluster-3``; the top's check has not run, since the top is
-       not routed yet.
+     - The ir check of each level: the partition drops 0.25% on VDD and
+       0.27% on VSS in ``release-1.0``; the top drops 2.02% on VDD and 2.46%
+       on VSS in ``eco-top-3`` (2.54% on VDD in ``eco-top-2``, before the M8
+       straps reached the M7 strap along the notch; ``runs/release.rst``).
    * - R10
      - The cell ceilings of 52,000 and 24,000 with the 1.5 ratio pass a
        78,000-cell partition.

@@ -11,13 +11,13 @@ integrate the top level alone. The partition's views are handed over as well,
 because the top is built and signed off with them and your flat timing needs
 them.
 
-Every figure below comes from two runs, ``eco-cluster-2`` (the partition and
-its sign-off) and ``eco-top-2`` (the top and its sign-off). The top's outline,
-placement, power grid and pins are read from the floorplan and grid stages of
-``eco-top-2``. Its timing, drop, clock, scan and sign-off figures come from
-its sign-off run and from flat timing of both levels. Each table names its
-run. Figures from a later run replace them
-table by table.
+Every figure below comes from three runs: ``eco-cluster-2`` (the partition
+and its sign-off, which the clean run ``clean-4`` reproduced figure for
+figure), ``eco-top-2`` (the top's floorplan, pins and first grid) and
+``eco-top-3`` (the top with its final clock tree and grid, its sign-off and
+flat timing of both levels). The top's outline, placement and pins are read
+from the floorplan stage, which both top runs share. Each table names its
+run. The top is not signed off: ``eco-top-3`` fails on routing alone.
 
 Outline and placement
 ---------------------
@@ -117,11 +117,12 @@ M7    top       0.544 um 10.8 um  VSS from x 3.78 um and VDD from x 9.18 um, and
                                   pair across the centre line of each partition column's M6
                                   supply pins, at x 52.203, 156.651 and 261.141 um
 M8    top       1.6 um   12.5 um  VDD from y 12.5 um, so on every bump row, and VSS 2.6 um
-                                  north of each VDD
+                                  north of each VDD; north of the notch each runs on to the
+                                  notch's west edge, x 214.906 um
 M9    top       1.6 um   25 um    VSS from x 7.33 um and VDD from x 19.83 um
 ===== ========= ======== ======== ============================================================
 
-Source: the power grid stages of ``eco-cluster-2`` and ``eco-top-2``.
+Source: the power grid stages of ``eco-cluster-2`` and ``eco-top-3``.
 
 One track in four on M5 and M6 is reserved across the whole outline. The
 block puts no wire on these tracks and its power straps sit between them, so
@@ -141,7 +142,7 @@ the top's floorplan database of ``eco-top-2``. The top's clock rule (double
 spacing for clock nets above the leaf level) uses M6 and M7, and the
 partitions' uses M5 and M6. The rules check of ``eco-cluster-2`` found no
 signal wire on a reserved track in the partition. The top's rules check of
-``eco-top-2`` found no signal wire on a reserved track and 50 clock segments
+``eco-top-3`` found no signal wire on a reserved track and 43 clock segments
 below M6, which ``signoff/pending`` lists.
 
 Pins
@@ -270,13 +271,13 @@ arrivals after the clock pin:
 ===== ================ ================ ================ =====================================
 Clock SS               TT               FF               Registers
 ===== ================ ================ ================ =====================================
-clk   363.0 ps         275.2 ps         224.9 ps         1,029 port registers within 35.8 ps
+clk   365.2 ps         277.1 ps         226.7 ps         1,029 port registers within 35.8 ps
                                                          of the mean at SS
-pclk  107.2 ps         79.3 ps          63.4 ps          74 port registers within 7.1 ps of
+pclk  107.2 ps         79.4 ps          63.5 ps          74 port registers within 7.2 ps of
                                                          the mean at SS
 ===== ================ ================ ================ =====================================
 
-Source: sign-off of the top, ``eco-top-2``.
+Source: sign-off of the top, ``eco-top-3``.
 
 Through the hierarchy, ``clk`` runs on the top's trunk to the four partition
 clock pins and then on each partition's own tree:
@@ -284,7 +285,7 @@ clock pins and then on each partition's own tree:
 ================================= ================ ================ ============= =================
 Figure                            SS               FF               Budget at SS  Run
 ================================= ================ ================ ============= =================
-Top trunk to the C0 to C3 pins    132.9 to 136.0   94.7 to 97.6                   ``eco-top-2``
+Top trunk to the C0 to C3 pins    134.0 to 139.3   95.7 to 100.8                  ``eco-top-3``
 Partition tree, earliest register 199.2 ps         114.6 ps                       ``eco-cluster-2``
 Partition tree, mean              217.7 ps         127.8 ps                       ``eco-cluster-2``
 Partition tree, insertion         240.1 ps         141.0 ps         260 ps        ``eco-cluster-2``
@@ -296,12 +297,12 @@ Over all ``clk`` registers of the block, flat timing of both levels reads:
 ========= ================ ================ ================ =========================
 Corner    Insertion        Mean             Skew             Budget
 ========= ================ ================ ================ =========================
-SS        402.0 ps         358.7 ps         72.7 ps          595 ps insertion, 100 ps
+SS        400.5 ps         361.1 ps         71.1 ps          595 ps insertion, 100 ps
                                                              skew
-FF        253.7 ps         227.3 ps         49.1 ps
+FF        251.0 ps         229.6 ps         45.9 ps
 ========= ================ ================ ================ =========================
 
-Source: ``make flat`` on ``eco-top-2``.
+Source: flat timing (``scripts/flat_timing.tcl``) on ``eco-top-3``.
 
 Resets
 ------
@@ -358,16 +359,16 @@ fails when the two differ.
 ================================================ ================= =====================
 Figure                                           Value             Run
 ================================================ ================= =====================
-Power on the workload at SS (estimate)           70.57 mW          ``eco-top-2``
-Current per rail, average (estimate)             112 mA            ``eco-top-2``
+Power on the workload at SS (estimate)           70.54 mW          ``eco-top-3``
+Current per rail, average (estimate)             112 mA            ``eco-top-3``
 Power of one partition at SS (estimate)          12.88 mW          ``eco-cluster-2``
 Static drop budget, partition                    0.5% (3.15 mV)
 Static drop budget, top                          2.5% (15.75 mV)
 Static drop, partition                           0.25% VDD         ``eco-cluster-2``
                                                  (1.59 mV), 0.27%
                                                  VSS (1.71 mV)
-Static drop, top with the partitions' current    2.54% VDD         ``eco-top-2``
-                                                 (16.0 mV), 2.46%
+Static drop, top with the partitions' current    2.02% VDD         ``eco-top-3``
+                                                 (12.7 mV), 2.46%
                                                  VSS (15.5 mV)
 ================================================ ================= =====================
 
@@ -480,8 +481,8 @@ The views of each level are written from the database that its sign-off reads:
 Level     Sign-off                           Setup, func, SS  Hold, FF         Run
 ========= ================================== ================ ================ =================
 partition ``SIGNOFF PASS``, 28 checks passed +11.1 ps         +5.6 ps          ``eco-cluster-2``
-top       ``SIGNOFF FAIL``, 27 passed,       +38.1 ps         +0.75 ps         ``eco-top-2``
-          clocks failed, ir open
+top       ``SIGNOFF FAIL``, 26 passed,       +29.9 ps         +3.6 ps          ``eco-top-3``
+          routing, DRC and LVS failed
 ========= ================================== ================ ================ =================
 
 Manufacturability rules
@@ -521,6 +522,15 @@ estimates:
 * The top's timing in its own sign-off, which sees each partition through its
   abstract and timing model. Flat timing of both routed netlists checks the
   same paths without the models.
+* The partition's timing model in particular. Each data input has one setup
+  time and one hold time, written at no input slew, while the top drives
+  many partition inputs at over 150 ps (up to 387 ps in ``eco-top-2``). A
+  path into a partition input can therefore pass in the top's sign-off and
+  miss in flat timing: in ``eco-top-3`` the top's sign-off read +29.9 ps of
+  setup and flat timing -17.3 ps. Judge paths into the partitions by flat
+  timing. The Picrite-RF run record "Release run", section "Trial: a model
+  with an input slew limit", describes a model that closed this gap in a
+  trial.
 
 Open items
 ----------

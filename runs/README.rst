@@ -179,3 +179,33 @@ The record of each run is the file named in the first column.
      - 0
      - 0; 50 clock segments below M6
      - 124,392 cells in the block
+   * - ``eco-top-3`` (``release.rst``)
+     - 81db23a
+     - picrite
+     - own clock buffer for each coefficient SRAM, M8 carried to the notch; ECO with one access-point retry in the same session; full sign-off, SIGNOFF FAIL on routing, DRC and LVS (89 router violations)
+     - +29.9 (sign-off); flat -17.3
+     - -29.4 (flat)
+     - +3.6 (FF, sign-off); flat +3.6
+     - 0
+     - 89 after the ECO (1 after the detailed route)
+     - clock slew 34.8 ps at TT, VDD drop 2.02%
+   * - ``model-slew-1`` (``release.rst``)
+     - 541e7a1 with the model trial
+     - picrite
+     - partition model with a 150 ps input slew limit; ECO with one retry in the same session; sign-off stopped before DRC
+     - pass (sign-off); flat +13.6
+     - 0
+     - flat +5.6
+     - 0
+     - 72 after the ECO
+     - electrical fails on 4 inputs (174.4 ps), clocks on 1 pin (64.7 ps)
+   * - ``clean-4`` (``release.rst``)
+     - ab99489
+     - both
+     - ``make signoff`` from a clean clone and an empty build folder: the partition built, SIGNOFF PASS (27 groups, lock not applicable outside the project's folder), rules check failed (43), scan shift passed; the top stopped in its detailed route
+     - +11.1 (partition sign-off); top -3.9 (global route)
+     - 0
+     - +5.6 (partition sign-off)
+     - 0
+     - partition 0; 43 clock segments below M5
+     - the partition equal to ``eco-cluster-2``

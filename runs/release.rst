@@ -106,9 +106,44 @@ The largest is 387 ps at ``u_cluster0/rw_in_valid``. So the model reads
 every input as if driven with no slew, and the top closes against setup
 times that are up to 55 ps short: written with 150 ps of input slew,
 ``rr_in_reg[5]`` takes a setup time of -16.5 ps at SS against -72.1 ps at
-no slew, while its hold time does not change. The release run keeps the
-model as it was; a model with setup times taken at a slew limit that it also
-sets on every data input is being tried on the top (below).
+no slew, while its hold time does not change.
+
+Trial: a model with an input slew limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/top_abstract.tcl`` can take each data input's setup time at a slew
+limit (``set_input_transition -max``) and its hold time at no slew
+(``-min 0``), and give every data input that limit as its
+``max_transition``, so that the top's repair and sign-off's electrical check
+hold the top to it. The top was built with a limit of 150 ps on the cached
+partition (trial ``model-slew-1``, a work tree of commit 541e7a1 with the
+change and the first ECO retry, 8 threads). With placement estimates after
+the tree, every one of the 1,540 partition inputs was at or under 120 ps,
+against up to 276 ps without the limit.
+
+=============================== ======================= =======================
+Figure                          ``eco-top-3`` (no slew) ``model-slew-1`` (150 ps)
+=============================== ======================= =======================
+flat, func setup at SS          -17.3 ps, 3 paths       +13.6 ps
+flat, func hold at FF           +3.6 ps                 +5.6 ps
+flat, skew and insertion at SS  71.1 and 400.5 ps       69.8 and 400.3 ps
+sign-off slack                  pass, +29.9 ps          pass
+sign-off electrical             pass                    fail: 4 partition inputs
+                                                        over 150 ps, worst
+                                                        174.4 ps at SS
+sign-off clocks                 pass, 34.8 ps at TT     fail: 64.7 ps at TT on
+                                                        one pin
+ECO router violations           89                      72 (after the retry in
+                                                        one session)
+=============================== ======================= =======================
+
+The limit closes the gap between the top's view and flat timing, at the
+price of inputs that the ECO's repair left just over the limit, and the
+trial's tree missed the clock slew on one pin. The trial was stopped before
+its DRC and LVS. The release run keeps the model at no slew
+(``input_slew_limit`` 0 in ``flow/top_abstract.tcl``, which writes the same
+views as before); the limit waits for the ECO's repair to keep a margin
+under it.
 
 The router's lost access points
 -------------------------------
@@ -131,3 +166,134 @@ ended with 53 violations in the throat south of C3's south-east corner
 (x 199 to 205 um, y 107 to 128 um), where it also moves neighbouring nets
 (partition port nets such as ``dma_out_rdata`` and ``rw_in_data``). The
 first clean run was stopped and a second started on 81db23a.
+
+``eco-top-3``: the top on the cached partition, commit 81db23a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cached build of the top ran on to the end with that ECO: sign-off's
+extraction, the ECO round with timing repair (17 cells added; DRT-1231 again
+on the same pin, then 89 violations, 45 of them within x 200 to 210 um,
+y 120 to 130 um) and the top's full sign-off::
+
+  SIGNOFF FAIL picrite (not signed off): 26 passed; failed: routing, drc, lvs
+
+========================= ========================== ==========================
+Check                     ``eco-top-2``              ``eco-top-3``
+========================= ========================== ==========================
+clocks                    85.4 ps at TT on 13 pins   pass; 34.8 ps at TT at
+                                                     worst, 2,602 pins
+ir                        2.54% VDD, 2.46% VSS       pass; 2.02% VDD at
+                                                     u_cluster3's M6 pins,
+                                                     2.46% VSS
+slack                     +38.1 ps setup,            pass; +29.9 ps setup at
+                          +0.75 ps hold              SS, +3.6 ps hold
+electrical, constrained   pass                       pass
+routing, drc, lvs         pass                       fail: the ECO's 89 router
+                                                     violations, 6 shorts
+power                     70.57 mW                   70.54 mW
+========================= ========================== ==========================
+
+So the two changes closed the clocks and the drop as the trials foresaw,
+and only the routing of the ECO stood between this top and a pass.
+
+Two causes in the ECO's routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The one violation that the detailed route left, at C3's edge, sits in the
+  throat that the earlier tops' routes also found hardest (``route.rst``).
+  Routing that net again in the ECO made the router rip up its neighbours
+  there. Global route now closes M5 and M6 in a 0.5 um band outside every
+  partition edge (commit c0c25ee), so that the ports leave on M4 before they
+  climb. A third clean run was started on that commit.
+* The second detailed route in the session of the first left shorts in nets
+  that the first had not reached. A model trial (below) whose detailed route
+  had left no violation ended its ECO with 72 after the same retry. The ECO
+  now runs itself again in a new session instead (commit ab99489). Run on
+  ``eco-top-3``'s routed database and extraction outside the build, the new
+  session's route fell to 3 violations by its 20th pass and rose again to 57
+  in the later passes, against 89 in one session; the throat net was routed
+  again in both. The third clean run was stopped and the fourth, the
+  release run below, started on ab99489.
+
+Trial: the band along the partition edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route, trunk and detailed route stages of commit c0c25ee were
+run on ``eco-top-3``'s clock tree database outside the build (trial
+``band-1``, 8 threads; the same database that the release run's top builds,
+since the stages before global route are unchanged). The band did not keep
+the router off the partition edge: after 57 of its 64 passes the detailed
+route still held 11 to 23 violations, against the one that the same route
+left without the band, most of them shorts where C3's port nets
+(``rr_out_data[97]``, ``[109]``, ``[110]``) climb from their M4 pins to M5
+and M6 at the edge, now into the band as well as into C3's obstruction. The
+router's access to those pins goes up at the pin; a band on M5 and M6 does
+not change that. The trial was stopped there. The release run carries the
+band, so its top's detailed route is expected to end with violations of
+this kind.
+
+Clean runs
+----------
+
+Each clean run is ``make signoff NUM_THREADS=8`` (``SIGNOFF_JOBS=8``) in a
+fresh clone of ``main`` at the commit named, with ``build/`` linked to a new,
+empty folder under ``/var/cache``, so that every stage runs from committed
+files. The clone lies outside the project's own folder, so sign-off's lock
+check is not applicable there.
+
+========= ======= ================================================================
+Run       Commit  Outcome
+========= ======= ================================================================
+clean-1   9fa8655 stopped after 15 minutes: its pending list still held the top's
+                  clocks and IR rows, which sign-off fails once nothing fails
+                  under them
+clean-2   541e7a1 stopped in the top's clock stage once the cached top had shown
+                  that its ECO stops on DRT-1231; the partition had been built
+                  and was being signed off
+clean-3   81db23a stopped in the partition's build, for the band (c0c25ee)
+clean-4   ab99489 the partition built, signed off and checked; the top stopped
+                  in its detailed route (below)
+========= ======= ================================================================
+
+``clean-4``
+~~~~~~~~~~~
+
+Started at 06:32 UTC. The partition's stages took (wall time, 8 threads,
+beside the other work on the machine):
+
+=================== ======== =================== ========
+Stage               Time     Stage               Time
+=================== ======== =================== ========
+1_synth             25 s     5_2_trunk           298 s
+2_floorplan         17 s     5_route             1,742 s
+3_pdn               24 s     5_eco, no timing    30 s
+4_place             264 s    sign-off extraction 1 min
+4_1_scan            36 s     5_eco, timing       484 s
+4_2_cts             133 s    6_final, 6_gds      64 s
+5_1_grt             146 s    views               about 7 min
+=================== ======== =================== ========
+
+Every figure of the partition equals ``eco-cluster-2``'s: the same netlist
+(26,423 cells), the same detailed route (165,371 um of wire, 331,506 vias),
+setup +11.1 ps at SS and hold +5.6 ps at FF. Its checks, run beside the top's
+build:
+
+======================== ============================================================
+Step                     Result
+======================== ============================================================
+``signoff_partition``    ``SIGNOFF PASS picrite_cluster: 27 passed; not applicable:
+                         lock, frozen, antenna, rebuilt, levels, faults, record``
+``rules_partition``      fail: 43 clock segments below M5, no unpadded cell, no wire
+                         on a reserved track
+``scan_shift_partition`` pass: 4 chains of 519, 518, 518 and 518 flip-flops shift
+                         their length with their polarity
+======================== ============================================================
+
+The top's stages so far took 10 s (synthesis), 18 s, 6 s, 100 s (placement),
+36 s, 119 s (clock tree), 1,668 s (global route, against 1,218 s without the
+band) and 503 s (trunk). Global route's repair ended at -3.9 ps of setup,
+where ``eco-top-3``'s, on the same tree without the band, ended at +24.9 ps.
+The detailed route held 31 violations after its sixth pass, as in the band
+trial, when the run was stopped at 08:45 UTC so that the round could land;
+its top neither finished nor was signed off, and its own checks of the top
+(flat timing, the top's rules check and scan shift, targets) did not run.
