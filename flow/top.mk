@@ -43,7 +43,7 @@ ABSTRACT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF, \
 	$(KIT_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
 	$(KIT_DIR)/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
 	$(KIT_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib))
-ABSTRACT_INPUTS := $(PARTITION_DB) flow/top_abstract.tcl constraints/picrite_cluster.sdc \
+ABSTRACT_INPUTS := $(PARTITION_DB) flow/top_abstract.tcl flow/abstract_edges.tcl constraints/picrite_cluster.sdc \
 	flow/kit.tcl flow/settings_picrite_cluster.tcl $(ABSTRACT_LIBS)
 ABSTRACT_RUN = ABSTRACT_SOURCE=$(PARTITION_DB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	SDC_FILE=constraints/picrite_cluster.sdc LEVEL=picrite_cluster

@@ -173,95 +173,11 @@ dict for {layer centres} $reserved {
   puts "abstract: [llength $centres] reserved $layer tracks"
 }
 
-# Measure how far the partition's M5 and M6 metal stays from each edge
-# Blocked whole, M5 and M6 reach the edge where the top's router climbs from the M4 port pins, and
-# eco-top-3's detailed route left an M6 wire end 53 nm from that blockage at C3's pin edge. The
-# partition's own M5 and M6 metal (wires, vias, supply straps, macros) ends 0.31 to 0.42 um inside
-# its east and south edges, so each blockage is drawn back from an edge as far as the nearest metal,
-# at most edge_trim_limit, and a top wire beside it still keeps its spacing to that metal.
-set edge_trim_limit 0.5
-set edge_layers {M5 M6}
-if {[$die xMin] != 0 || [$die yMin] != 0} {
-  error "abstract: the partition's die does not start at the origin"
-}
-set limit [expr {round($edge_trim_limit * [$block getDefUnits])}]
-set clearance {}
-foreach layer $edge_layers {
-  dict set clearance $layer [list $limit $limit $limit $limit]
-}
-proc note_metal {layer x1 y1 x2 y2} {
-  global clearance die
-  if {![dict exists $clearance $layer]} {
-    return
-  }
-  lassign [dict get $clearance $layer] west south east north
-  dict set clearance $layer [list [expr {min($west, $x1 - [$die xMin])}] [expr {min($south, $y1 - [$die yMin])}] \
-    [expr {min($east, [$die xMax] - $x2)}] [expr {min($north, [$die yMax] - $y2)}]]
-}
-# A via counts with its whole outline on both its metal layers
-proc note_via {via x1 y1 x2 y2} {
-  foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
-    note_metal [$layer getName] $x1 $y1 $x2 $y2
-  }
-}
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          note_via $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        } else {
-          note_metal [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        }
-      }
-    }
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        note_via $via [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      } else {
-        note_metal [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      note_metal [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-  }
-}
-# A macro counts with its whole outline on every layer that its view draws
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach layer $edge_layers {
-    note_metal $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
-dict for {layer trims} $clearance {
-  puts "abstract: $layer blockage drawn back from the west, south, east and north edges by\
-    [join [lmap trim $trims {format %.3f [expr {double(max(0, $trim)) / [$block getDefUnits]}]}] {, }] um"
-}
+# Draw the M5 and M6 blockages back from each edge to the partition's nearest metal
+# The partition's own M5 and M6 metal ends 0.31 to 0.42 um inside its east and south edges, where the
+# top's router climbs from the M4 port pins (flow/abstract_edges.tcl).
+source flow/abstract_edges.tcl
+set clearance [abstract_edge_clearance $block {M5 M6}]
 
 # Write the abstract
 # Every layer that the partition uses is blocked whole, then M5 and M6 are opened again along the
@@ -305,11 +221,7 @@ foreach line $lines {
     if {$x1 != 0 || $y1 != 0 || $x2 != $die_x2 || $y2 != $die_y2} {
       error "abstract: the $layer blockage does not cover the die: $x1 $y1 $x2 $y2"
     }
-    lassign [lmap trim [dict get $clearance $layer] {expr {double(max(0, $trim)) / $dbu}}] west south east north
-    set x1 [format %.3f [expr {$x1 + $west}]]
-    set y1 [format %.3f [expr {$y1 + $south}]]
-    set x2 [format %.3f [expr {$x2 - $east}]]
-    set y2 [format %.3f [expr {$y2 - $north}]]
+    lassign [abstract_edge_trim $block $clearance $layer $x1 $y1 $x2 $y2] x1 y1 x2 y2
     set opening [dict get $openings $layer]
     set centres [lsort -real [lmap centre [dict get $reserved $layer] {expr {double($centre) / $dbu}}]]
     if {$layer eq "M5"} {

@@ -10,7 +10,7 @@ VIEW_STAMP := $(VIEW_DIR)/stamps/source
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_FINAL := $(foreach kind,odb v spef gds,$(BUILD)/6_final.$(kind))
-VIEW_SCRIPTS := flow/views.tcl flow/kit.tcl $(SETTINGS) $(SDC)
+VIEW_SCRIPTS := flow/views.tcl flow/abstract_edges.tcl flow/kit.tcl $(SETTINGS) $(SDC)
 
 # The partition's abstract as the top was built with it
 # It is named here and never made a prerequisite, so that this goal cannot run the top's abstract rule.

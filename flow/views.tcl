@@ -90,6 +90,10 @@ if {$view eq "lef"} {
   # are opened again along the reserved tracks. Each opening reaches the edge
   # of a wire on the next track, so a wire on the reserved track keeps the
   # minimum spacing to the level's own wires.
+  # The strap layers' blockages are drawn back from each edge to the level's nearest metal on them
+  # (flow/abstract_edges.tcl).
+  source flow/abstract_edges.tcl
+  set clearance [abstract_edge_clearance $block $strap_layers]
   set raw_lef $view_dir/${design_top}_occupied.lef
   write_abstract_lef -bloat_occupied_layers $raw_lef
   set openings {}
@@ -142,6 +146,7 @@ if {$view eq "lef"} {
           puts $output "${indent}RECT $x1 $y1 $x2 $y2 ;"
           continue
         }
+        lassign [abstract_edge_trim $block $clearance $layer $x1 $y1 $x2 $y2] x1 y1 x2 y2
         lassign [dict get $openings $layer] opening direction
         set centres [lsort -real [lmap centre [dict get $reserved $layer] {expr {double($centre) / $dbu}}]]
         lassign [expr {$direction eq "VERTICAL" ? [list $x1 $x2] : [list $y1 $y2]}] low high
