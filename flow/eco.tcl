@@ -121,7 +121,9 @@ if {$repair} {
     # Buffer the ports that still meet logic
     # The place stage passes an input that reaches only registers, and sign-off counts a register's
     # asynchronous reset pin as logic (rst_n and presetn into their synchronizers); nor does it buffer
-    # an output driven by a gate (dma_rsp_error).
+    # an output driven by a gate (dma_rsp_error). Sign-off reads the layout flat, so an output driven
+    # straight from a partition's pin meets logic too (scan_out[8], [10] and [11] in eco-top-4, where
+    # the repair had put no buffer on the net).
     set ported {}
     foreach bterm [$block getBTerms] {
       set net [$bterm getNet]
@@ -135,7 +137,8 @@ if {$repair} {
         if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
           set logic [expr {$logic || ([$master isSequential] && [string match -nocase *SET* $pin])}]
         } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
-          set logic [expr {$logic || !([$master isSequential] || [$master isBlock] || [string match BUF* [$master getName]])}]
+          set register [expr {[$master isSequential] && ![$master isBlock]}]
+          set logic [expr {$logic || !($register || [string match BUF* [$master getName]])}]
         }
       }
       if {$logic} {
