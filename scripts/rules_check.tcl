@@ -223,6 +223,8 @@ proc check {} {
     }
     set master_width [$master getWidth]
     set master_height [$master getHeight]
+    # The most that the abstract draws its obstructions back from an edge (flow/abstract_edges.tcl)
+    set edge_margin [expr {round(0.5 * $dbu)}]
     foreach name $reserved_layers {
       set layer [$tech findLayer $name]
       set vertical [dict get $reserved $layer vertical]
@@ -237,21 +239,28 @@ proc check {} {
       }
 
       # Read the openings
+      # The abstract draws each obstruction back from the die's edges by up to edge_margin
+      # (flow/abstract_edges.tcl), so one that runs across the die but for those margins counts. The
+      # margins before the first obstruction and after the last are open, and so are the tracks in them.
       set spans {}
       foreach box [$master getObstructions] {
         if {[$box getTechLayer] ne $layer} {
           continue
         }
-        if {$vertical && [$box yMin] <= 0 && [$box yMax] >= $master_height} {
+        if {$vertical && [$box yMin] <= $edge_margin && [$box yMax] >= $master_height - $edge_margin} {
           lappend spans [list [$box xMin] [$box xMax]]
-        } elseif {!$vertical && [$box xMin] <= 0 && [$box xMax] >= $master_width} {
+        } elseif {!$vertical && [$box xMin] <= $edge_margin && [$box xMax] >= $master_width - $edge_margin} {
           lappend spans [list [$box yMin] [$box yMax]]
         }
       }
       set openings {}
+      set first ""
       set reach {}
       foreach span [lsort -integer -index 0 $spans] {
         lassign $span low high
+        if {$first eq ""} {
+          set first $low
+        }
         if {$reach ne "" && $low > $reach} {
           lappend openings [expr {($reach + $low) / 2}]
         }
@@ -260,9 +269,15 @@ proc check {} {
       if {![llength $openings]} {
         error "the $partition abstract has no openings in its $name obstructions"
       }
-      if {$openings ne $centres} {
+      # An opening on a reserved track may straddle the margin's end, so one period more may stay open.
+      set open_limit [expr {$edge_margin + $partition_period * $pitch}]
+      if {$first > $open_limit || $reach < $size - $open_limit} {
+        error "the $partition abstract's $name obstructions leave more than [microns $open_limit] um open at an edge"
+      }
+      set inner [lmap centre $centres {expr {$centre > $first && $centre < $reach ? $centre : [continue]}}]
+      if {$openings ne $inner} {
         set extra [lmap centre $openings {expr {$centre in $centres ? [continue] : [microns $centre]}}]
-        set missing [lmap centre $centres {expr {$centre in $openings ? [continue] : [microns $centre]}}]
+        set missing [lmap centre $inner {expr {$centre in $openings ? [continue] : [microns $centre]}}]
         error "the $partition abstract's $name openings differ from its rule: [llength $missing] tracks without\
           one (first [lrange $missing 0 4]), [llength $extra] off the rule (first [lrange $extra 0 4])"
       }
