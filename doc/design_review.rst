@@ -129,8 +129,8 @@ and sign-off runs recorded in ``runs/``.
        coefficient SRAMs sit apart in the hub with straps over them, and the
        bumps are modelled by their pad footprints.
      - The ir check of each level: the partition drops 0.25% on VDD and
-       0.27% on VSS in ``release-1.0``; the top drops 2.02% on VDD and 2.46%
-       on VSS in ``eco-top-3`` (2.54% on VDD in ``eco-top-2``, before the M8
+       0.27% on VSS in ``clean-4``; the top drops 2.02% on VDD and 2.46%
+       on VSS in ``eco-top-5`` (2.54% on VDD in ``eco-top-2``, before the M8
        straps reached the M7 strap along the notch; ``runs/release.rst``).
    * - R10
      - The cell ceilings of 52,000 and 24,000 with the 1.5 ratio pass a

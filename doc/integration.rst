@@ -42,7 +42,12 @@ Corner x (um)  y (um)
 ====== ======= =======
 
 The LEF abstract gives the bounding box as its size and keeps every
-obstruction inside the outline, so the notch is free on every layer. Your
+obstruction inside the outline, so the notch is free on every layer. On M5
+and M6 each obstruction stops short of an edge of the bounding box by the
+distance from that edge to the level's nearest metal on the layer, at most
+0.5 um (``flow/abstract_edges.tcl``); the abstract's log lists the distances.
+A route of yours that enters that margin keeps its spacing to the block's
+metal, and a via stack above a port pin at the edge fits there. Your
 floorplan must treat the notch as outside the macro, because the kit's
 technology file has no overlap layer to describe the outline.
 
@@ -451,6 +456,8 @@ File                                 Content
 ``LEVEL.gds``                        layout
 ``LEVEL.lef``                        abstract: outline, pins, supply pins, and
                                      obstructions with the reserved tracks open
+                                     and the strap layers' obstructions drawn
+                                     back from the edges to the nearest metal
 ``LEVEL_ss.lib``, ``_tt``, ``_ff``   timing models in func mode with ``scan_en``
                                      free, written without input drivers
 ``LEVEL.v``                          netlist

@@ -209,3 +209,33 @@ The record of each run is the file named in the first column.
      - 0
      - partition 0; 43 clock segments below M5
      - the partition equal to ``eco-cluster-2``
+   * - ``eco-top-4`` (``release.rst``)
+     - 5d34cee
+     - picrite
+     - the partition abstract's M5 and M6 blockages drawn back from its edges; top rebuilt on the cached partition, ECO, full sign-off: SIGNOFF FAIL on electrical (3 scan outputs unbuffered) and on the stale routing, DRC and LVS pending rows
+     - +31.9 (sign-off)
+     - 0
+     - +2.7 (FF, sign-off)
+     - 0
+     - 0 after the detailed route and after the ECO
+     - clock slew 34.7 ps at TT, VDD drop 2.02%
+   * - ``eco-top-5`` (``release.rst``)
+     - b7a8630
+     - picrite
+     - the ECO of ``eco-top-4`` again, with outputs driven by a partition pin buffered; full sign-off SIGNOFF PASS (29 checks); flat timing, rules check, scan shift and targets on the same build
+     - +31.8 (sign-off); flat -25.0
+     - -40.6 (flat)
+     - +3.1 (FF, sign-off); flat +4.6
+     - 0
+     - 0; rules check 52 clock segments below M6
+     - clock slew 34.7 ps at TT, VDD drop 2.02%, VSS 2.46%
+   * - ``clean-5``, ``clean-6`` (``release.rst``)
+     - 5d34cee, f98506e
+     - both
+     - clean runs: ``clean-5`` failed at the partition's views (the views' LEF check against the changed abstract), ``clean-6`` was stopped in the partition's route for the ECO's output-port fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -232,6 +232,120 @@ not change that. The trial was stopped there. The release run carries the
 band, so its top's detailed route is expected to end with violations of
 this kind.
 
+The partition's blockage at its pin edge
+----------------------------------------
+
+The one violation that ``eco-top-3``'s detailed route left is an M6
+spacing between C3's obstruction and ``rr_out_data[98]``, from (202.944,
+128.048) to (202.997, 128.080) um: the router ended an M6 wire 53 nm from
+C3's east edge, where it climbs from the net's M4 port pin. The abstract
+blocked M5 and M6 from edge to edge (``write_abstract_lef
+-bloat_occupied_layers``, then opened along the reserved tracks), so a via
+stack above a pin at the edge had no legal room, and the router worked
+round it by ripping up its neighbours in the throat. The partition's own
+M5 and M6 metal does not reach its edges. Read from its final database
+(wires, vias with their whole outline, supply straps, pins and macros) and
+checked against its GDS, the nearest M5 lies 0.313 um inside the east edge
+and 0.421 um inside the south edge, the nearest M6 0.409 um inside the
+east edge, and neither layer has metal within 0.5 um of the other edges.
+
+The abstract now draws each M5 and M6 blockage back from each edge as far
+as the nearest metal of its layer, at most 0.5 um (``flow/abstract_edges.tcl``,
+commit 5d34cee), so a top wire beside a blockage still keeps its spacing
+to the partition's metal. ``make views`` writes the same abstract with the
+same procedure (commit f98506e), since its check compares its LEF with the
+top's byte for byte.
+
+``eco-top-4``: the top on the cached partition, commit 5d34cee
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was rebuilt from its abstract on the cached partition (the
+partition of ``clean-4``), 8 threads, beside the first clean run below;
+sign-off's extraction and the ECO followed, then the top's full sign-off::
+
+  SIGNOFF FAIL picrite (not signed off): 25 passed; failed: routing, drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+========================= ========================== ==========================
+Figure                    ``eco-top-3``              ``eco-top-4``
+========================= ========================== ==========================
+global route              1,218 s                    569 s
+detailed route            1 violation                0 violations after 8
+                                                     passes, 2,281 s
+ECO                       89 violations, 17 cells    0 violations, 9 cells
+routing, drc, lvs         fail (33 router            pass but for the pending
+                          violations, 2 M4.S.2, 6    rows, under which nothing
+                          shorts)                    now fails
+electrical                pass                       fail: ``scan_out[8]``,
+                                                     ``[10]``, ``[11]`` meet
+                                                     logic with no buffer
+clocks                    34.8 ps at TT              34.7 ps at TT
+ir                        2.02% VDD, 2.46% VSS       2.02% VDD, 2.46% VSS
+slack                     +29.9 ps setup, +3.6 ps    +31.9 ps setup at SS,
+                          hold                       +2.7 ps hold at FF
+power                     70.54 mW                   70.51 mW
+wire                      (not recorded)             324,619 um, 220,257 vias
+========================= ========================== ==========================
+
+Sign-off failed routing, DRC and LVS only on their pending rows ("nothing
+fails under the pending row ...: remove the row"); the rows are removed
+(commit b7a8630). The three scan outputs are driven straight from
+``u_cluster2``'s ``scan_out`` pins. The ECO buffers outputs that a gate
+drives but took a partition's pin for a register's; in ``eco-top-3`` the
+repair had put a wire buffer on each of these nets, in this route it put
+none. Sign-off reads the layout flat and counts the partition's pin as
+logic, so the ECO now buffers such outputs too (commit b7a8630).
+
+``eco-top-5``: the ECO again, commit b7a8630
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of ``eco-top-4`` ran again on the same routed top and extraction
+with the output rule (11 ports buffered, among them ``scan_out[8]``,
+``[10]`` and ``[11]``; 12 cells added; 24 nets routed again, 0
+violations), then the top's full sign-off::
+
+  SIGNOFF PASS picrite: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +31.8 ps at SS, hold +3.1 ps at FF (+14.0 at SS, +8.0
+at TT), clock slew 34.7 ps at TT, port skew 33.0 ps against 58.1 ps, static
+drop 2.02% on VDD (12.7 mV at u_cluster3's M6 pins) and 2.46% on VSS
+(15.5 mV at u_cluster2's), power 70.51 mW, 324,631 um of wire, 0 router and
+0 DRC violations. The project's own checks on the same build:
+
+======================== ============================================================
+Check                    Result
+======================== ============================================================
+flat timing              fail: func setup -25.0 ps at SS on 2 paths (TNS -40.6 ps),
+                         hold +16.5 ps at SS and +4.6 ps at FF; shift +612.0 ps
+                         setup, +6.7 ps hold at FF; 10,811 registers, insertion
+                         337.7 to 400.5 ps at SS, skew 62.9 ps
+rules check              fail: 52 clock segments below M6; no unpadded cell, no
+                         wire on a reserved track, no misaligned partition track
+                         (after the fix below)
+scan shift               pass: 20 chains
+targets                  pass: utilization 48.11%, 0 of 471 input registers over
+                         10 um, SLVT 0.67% / 0.10% / 0.60%, channels 11.568 and
+                         11.904 um, remote latencies 3 and 7 cycles
+======================== ============================================================
+
+The worst flat path runs from ``bundle_valid`` through five hold buffers at
+the top and the hub's logic into ``u_cluster2``'s ``adv`` input, where the
+top's ``place2897`` (BUFx2) drives 23 fF of wire and pin; the partition's
+first cell behind the pin, an HB4xp67 hold buffer, then takes 233.4 ps. In
+the top's view, with sign-off's SS extraction, that pin sees 227 ps of slew,
+and the model's setup time for it is taken at no slew. Of the 1,548 data
+inputs of the four partitions, 611 see more than 120 ps in that view. This
+is the cause already listed for flat timing; the miss moved from -17.3 ps on
+3 paths to -25.0 ps on 2 with the new route.
+
+The project's rules check stopped on this build with "the picrite_cluster
+abstract has no openings in its M5 obstructions": it read the partition's
+reserved-track openings only from obstructions that span the whole die,
+which the drawn-back abstract no longer has. It now takes obstructions that
+span the die but for the edge margins, and counts the tracks in the margins
+as open (commit ab291e3); ``tests/cases/rules_bad.sh`` still passes its
+clean cases and fails each bad case on its own count. The figures above are
+from the fixed script.
+
 Clean runs
 ----------
 
@@ -253,6 +367,13 @@ clean-2   541e7a1 stopped in the top's clock stage once the cached top had shown
 clean-3   81db23a stopped in the partition's build, for the band (c0c25ee)
 clean-4   ab99489 the partition built, signed off and checked; the top stopped
                   in its detailed route (below)
+clean-5   5d34cee failed at the partition's views: their check compares the LEF
+                  that ``make views`` writes with the top's abstract byte for
+                  byte, and only the abstract drew its blockages back; both now
+                  use one procedure (f98506e)
+clean-6   f98506e stopped in the partition's route, once ``eco-top-4`` had failed
+                  electrical on the three scan outputs
+clean-7   b7a8630 the release run (below)
 ========= ======= ================================================================
 
 ``clean-4``
