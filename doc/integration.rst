@@ -11,13 +11,14 @@ integrate the top level alone. The partition's views are handed over as well,
 because the top is built and signed off with them and your flat timing needs
 them.
 
-Every figure below comes from three runs: ``eco-cluster-2`` (the partition
+Every figure below comes from four runs: ``eco-cluster-2`` (the partition
 and its sign-off, which the clean run ``clean-4`` reproduced figure for
-figure), ``eco-top-2`` (the top's floorplan, pins and first grid) and
-``eco-top-3`` (the top with its final clock tree and grid, its sign-off and
-flat timing of both levels). The top's outline, placement and pins are read
-from the floorplan stage, which both top runs share. Each table names its
-run. The top is not signed off: ``eco-top-3`` fails on routing alone.
+figure), ``eco-top-2`` (the top's floorplan, pins and first grid),
+``eco-top-3`` (the top's final clock tree and grid) and ``eco-top-5`` (the
+top routed on the final abstract, its sign-off, which passes, and flat timing
+of both levels). The top's outline, placement and pins are read from the
+floorplan stage, which the top runs share. Each table names its run. Flat
+timing and the rules check stay open (see "Open items").
 
 Outline and placement
 ---------------------
@@ -147,7 +148,7 @@ the top's floorplan database of ``eco-top-2``. The top's clock rule (double
 spacing for clock nets above the leaf level) uses M6 and M7, and the
 partitions' uses M5 and M6. The rules check of ``eco-cluster-2`` found no
 signal wire on a reserved track in the partition. The top's rules check of
-``eco-top-3`` found no signal wire on a reserved track and 43 clock segments
+``eco-top-5`` found no signal wire on a reserved track and 52 clock segments
 below M6, which ``signoff/pending`` lists.
 
 Pins
@@ -276,13 +277,13 @@ arrivals after the clock pin:
 ===== ================ ================ ================ =====================================
 Clock SS               TT               FF               Registers
 ===== ================ ================ ================ =====================================
-clk   365.2 ps         277.1 ps         226.7 ps         1,029 port registers within 35.8 ps
+clk   367.6 ps         278.9 ps         228.2 ps         1,029 port registers within 33.0 ps
                                                          of the mean at SS
-pclk  107.2 ps         79.4 ps          63.5 ps          74 port registers within 7.2 ps of
+pclk  107.2 ps         79.4 ps          63.5 ps          74 port registers within 6.9 ps of
                                                          the mean at SS
 ===== ================ ================ ================ =====================================
 
-Source: sign-off of the top, ``eco-top-3``.
+Source: sign-off of the top, ``eco-top-5``.
 
 Through the hierarchy, ``clk`` runs on the top's trunk to the four partition
 clock pins and then on each partition's own tree:
@@ -302,12 +303,12 @@ Over all ``clk`` registers of the block, flat timing of both levels reads:
 ========= ================ ================ ================ =========================
 Corner    Insertion        Mean             Skew             Budget
 ========= ================ ================ ================ =========================
-SS        400.5 ps         361.1 ps         71.1 ps          595 ps insertion, 100 ps
+SS        400.5 ps         363.4 ps         62.9 ps          595 ps insertion, 100 ps
                                                              skew
-FF        251.0 ps         229.6 ps         45.9 ps
+FF        252.8 ps         231.3 ps         47.4 ps
 ========= ================ ================ ================ =========================
 
-Source: flat timing (``scripts/flat_timing.tcl``) on ``eco-top-3``.
+Source: flat timing (``scripts/flat_timing.tcl``) on ``eco-top-5``.
 
 Resets
 ------
@@ -364,15 +365,15 @@ fails when the two differ.
 ================================================ ================= =====================
 Figure                                           Value             Run
 ================================================ ================= =====================
-Power on the workload at SS (estimate)           70.54 mW          ``eco-top-3``
-Current per rail, average (estimate)             112 mA            ``eco-top-3``
+Power on the workload at SS (estimate)           70.51 mW          ``eco-top-5``
+Current per rail, average (estimate)             112 mA            ``eco-top-5``
 Power of one partition at SS (estimate)          12.88 mW          ``eco-cluster-2``
 Static drop budget, partition                    0.5% (3.15 mV)
 Static drop budget, top                          2.5% (15.75 mV)
 Static drop, partition                           0.25% VDD         ``eco-cluster-2``
                                                  (1.59 mV), 0.27%
                                                  VSS (1.71 mV)
-Static drop, top with the partitions' current    2.02% VDD         ``eco-top-3``
+Static drop, top with the partitions' current    2.02% VDD         ``eco-top-5``
                                                  (12.7 mV), 2.46%
                                                  VSS (15.5 mV)
 ================================================ ================= =====================
@@ -488,8 +489,7 @@ The views of each level are written from the database that its sign-off reads:
 Level     Sign-off                           Setup, func, SS  Hold, FF         Run
 ========= ================================== ================ ================ =================
 partition ``SIGNOFF PASS``, 28 checks passed +11.1 ps         +5.6 ps          ``eco-cluster-2``
-top       ``SIGNOFF FAIL``, 26 passed,       +29.9 ps         +3.6 ps          ``eco-top-3``
-          routing, DRC and LVS failed
+top       ``SIGNOFF PASS``, 29 checks passed +31.8 ps         +3.1 ps          ``eco-top-5``
 ========= ================================== ================ ================ =================
 
 Manufacturability rules
@@ -533,8 +533,8 @@ estimates:
   time and one hold time, written at no input slew, while the top drives
   many partition inputs at over 150 ps (up to 387 ps in ``eco-top-2``). A
   path into a partition input can therefore pass in the top's sign-off and
-  miss in flat timing: in ``eco-top-3`` the top's sign-off read +29.9 ps of
-  setup and flat timing -17.3 ps. Judge paths into the partitions by flat
+  miss in flat timing: in ``eco-top-5`` the top's sign-off read +31.8 ps of
+  setup and flat timing -25.0 ps. Judge paths into the partitions by flat
   timing. The Picrite-RF run record "Release run", section "Trial: a model
   with an input slew limit", describes a model that closed this gap in a
   trial.
