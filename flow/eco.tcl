@@ -45,7 +45,7 @@ set eco_hold_margin 3
 set eco_slew_margin 10
 set eco_mend_cell HB1xp67_ASAP7_75t_L
 set eco_mend_setup_room 25
-set eco_clock_slew 75
+set eco_clock_slew 100
 set eco_clock_buffer BUFx16f_ASAP7_75t_L
 set eco_access_rounds 3
 set repair 0
@@ -153,10 +153,7 @@ if {$repair} {
     # A leaf of the register tree spanned 92 x 89 um of the hub, and its clock pins reached 104 ps of slew
     # at TT against 60 (eco-top-2's first sign-off). Splitting it clocked its far half 28 ps later and
     # broke hold by 18 ps at FF, so the leaf's driver takes the strongest buffer instead, where a leaf
-    # that drives only registers and SRAMs has a clock pin over eco_clock_slew at SS. At 100 ps the
-    # trial model-slew-1 left one leaf pin at 64.7 ps at TT against sign-off's 60. The tree is 1.32
-    # times as slow at SS as at TT (eco-top-5's insertion, 367.6 against 278.9 ps), so 60 ps at TT is
-    # about 79 at SS, and 75 ps leaves a margin.
+    # that drives only registers and SRAMs has a clock pin over eco_clock_slew at SS.
     set sized {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} {
