@@ -239,3 +239,33 @@ The record of each run is the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - ``clean-7`` (``release.rst``)
+     - b7a8630
+     - both
+     - clean run lost with its machine during the top's clock stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``clean-8`` (``release.rst``), release 1.0
+     - dc73335
+     - both
+     - ``make signoff`` from a clean clone and an empty build folder: SIGNOFF PASS at both levels (27 and 28 checks, lock not applicable outside the project's folder); 15 of the project's 18 steps pass, the rules check at both levels and flat timing fail
+     - partition +11.1, top +31.8 (sign-off); flat -25.0
+     - -40.6 (flat)
+     - partition +5.6, top +3.1 (FF, sign-off); flat +4.6
+     - 0
+     - 0 at both levels; rules check 43 (partition) and 52 (top) clock segments below the trunk layers
+     - every figure equal to ``clean-4``'s partition and ``eco-top-5``'s top
+   * - ``clean-9`` (``release.rst``)
+     - 47c2288
+     - both
+     - trial ``model-slew-2``: partition model with setup times at 150 ps of input slew and that limit on every data input, the top's stages held to 100 ps; clean run: partition SIGNOFF PASS, top SIGNOFF FAIL on slack (hold at FF), electrical and clocks pass
+     - top +0.9 (sign-off); flat +13.6
+     - 0
+     - top -3.1 (FF, sign-off, ``bundle_lsu[47]`` into ``u_input_buffer.entry1[315]``); flat -7.3
+     - 0
+     - 0 at both levels
+     - flat hold -7.3 at FF on 3 top input registers; rules check 95 clock segments below M6 at the top; reverted on ``main`` (8ed3e60)

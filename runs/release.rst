@@ -373,8 +373,270 @@ clean-5   5d34cee failed at the partition's views: their check compares the LEF
                   use one procedure (f98506e)
 clean-6   f98506e stopped in the partition's route, once ``eco-top-4`` had failed
                   electrical on the three scan outputs
-clean-7   b7a8630 the release run (below)
+clean-7   b7a8630 lost with its machine, which was replaced at about 13:10 UTC
+                  while the top's clock stage ran; the partition had been built
+clean-8   dc73335 the release run (below): both levels ``SIGNOFF PASS``
+clean-9   47c2288 the second trial of a partition model with an input slew limit
+                  (below): the top failed sign-off on hold by 3.1 ps at FF
 ========= ======= ================================================================
+
+``clean-8`` and ``clean-9`` ran side by side on a new machine (15 cores,
+8 threads each), ``clean-9`` with ``TMPDIR`` in its own folder. A first start
+of ``clean-9`` at 13:16 UTC was stopped within a minute and its build folder
+emptied, but its step runner went on into the same log, so that start was
+discarded and ``clean-9`` started again at 14:08 UTC in a new, empty folder.
+
+``clean-8``: release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_THREADS=8`` on commit dc73335 in a fresh clone, with
+``build/`` linked to an empty folder, from 13:14 to 16:40 UTC (3 h 26 min).
+The summary below is the output of ``scripts/run_summary.py`` on the run's
+log and build folder. Each level's stage list shows its ECO as the flow runs
+it: the route with an ECO that only routes, sign-off's extraction (the
+``*_rc`` steps), then the ECO with timing and the final stages again; the
+partition's views were written after each pass, and the top's abstract once
+for the partition's views and once more on the partition after its ECO.
+
+Stages of ``picrite_cluster``, wall time (total 1.08 h of stages):
+
+================== =======
+Stage              Time
+================== =======
+1_synth            24 s
+2_floorplan        20 s
+3_pdn              22 s
+4_place            200 s
+4_1_scan           30 s
+4_2_cts            103 s
+5_1_grt            124 s
+5_2_trunk          255 s
+5_route            2,133 s
+5_eco              31 s
+6_final            56 s
+6_gds              8 s
+5_eco              545 s
+6_final            51 s
+6_gds              7 s
+views lef_check    11 s
+views sdc_func_ss  23 s
+views sdc_func_tt  21 s
+views sdc_func_ff  24 s
+views sdc_shift_ss 21 s
+views sdc_shift_tt 21 s
+views sdc_shift_ff 18 s
+views lef_check    10 s
+views sdc_func_ss  23 s
+views sdc_func_tt  26 s
+views sdc_func_ff  24 s
+views sdc_shift_ss 23 s
+views sdc_shift_tt 24 s
+views sdc_shift_ff 24 s
+================== =======
+
+Stages of ``picrite``, wall time (total 1.52 h of stages):
+
+================== =======
+Stage              Time
+================== =======
+0_abstract_ss      45 s
+0_abstract_tt      36 s
+0_abstract_ff      37 s
+0_abstract_ss      48 s
+0_abstract_tt      44 s
+0_abstract_ff      39 s
+1_synth            12 s
+2_floorplan        21 s
+3_pdn              8 s
+4_place            161 s
+4_1_scan           28 s
+4_2_cts            107 s
+5_1_grt            516 s
+5_2_trunk          769 s
+5_route            2,104 s
+5_eco              28 s
+6_final            192 s
+6_gds              15 s
+5_eco              763 s
+6_final            148 s
+6_gds              17 s
+views lef          8 s
+views lib_ss       17 s
+views lib_tt       18 s
+views lib_ff       20 s
+views sdc_func_ss  18 s
+views sdc_func_tt  14 s
+views sdc_func_ff  15 s
+views sdc_shift_ss 14 s
+views sdc_shift_tt 12 s
+views sdc_shift_ff 16 s
+views lef          13 s
+views lib_ss       26 s
+views lib_tt       23 s
+views lib_ff       22 s
+views sdc_func_ss  21 s
+views sdc_func_tt  20 s
+views sdc_func_ff  17 s
+views sdc_shift_ss 19 s
+views sdc_shift_tt 15 s
+views sdc_shift_ff 17 s
+================== =======
+
+Steps in the order run (15 passed, 3 failed):
+
+===================== ======= ===========
+Step                  Started Verdict
+===================== ======= ===========
+partition_build_route 13:14   pass
+partition_build_rc    14:08   pass
+partition_build       14:09   pass
+top_build_route       14:24   pass
+top_build_rc          15:33   pass
+top_build             15:34   pass
+signoff_partition     14:24   pass
+rules_partition       14:50   fail (fail)
+scan_shift_partition  14:50   pass
+bumps                 15:52   pass
+signoff_top           15:52   pass
+rules_top             16:23   fail
+flat_timing           16:23   fail
+scan_shift_top        16:29   pass
+reset_sim             16:40   pass
+scan_ports            16:40   pass
+scan_ports_case       16:40   pass
+targets               16:40   pass
+===================== ======= ===========
+
+Sign-off of ``picrite_cluster``, last lines:
+
+::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: bench_ops_per_cycle=12 bench_macs_per_cycle=8 bench_cycles=2000 bench_remote_write_cycles=3 bench_remote_read_cycles=7 bench_dma_withheld_advances=42 synth_cells=26423 die_area_um2=8595.5 core_area_um2=8195.8 cell_area_um2=3206.8 wire_length_um=1.6534e+05 power_mw=12.88 period_ns=1.1625 setup_slack_ns=0.011141 hold_slack_ns=0.005633 timed_endpoints=8828 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS picrite_cluster: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off of ``picrite``, last lines:
+
+::
+
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: bench_ops_per_cycle=12 bench_macs_per_cycle=8 bench_cycles=2000 bench_remote_write_cycles=3 bench_remote_read_cycles=7 bench_dma_withheld_advances=42 synth_cells=9708 die_area_um2=72875 core_area_um2=71650 cell_area_um2=2246.6 wire_length_um=3.2463e+05 power_mw=70.508 period_ns=1.1625 setup_slack_ns=0.031829 hold_slack_ns=0.003148 timed_endpoints=14255 exceptions=12 excepted_endpoints=852 max_delays_ns=1.1625
+    SIGNOFF PASS picrite: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The project's own checks of this run:
+
+======================== ============================================================
+Step                     Result
+======================== ============================================================
+``rules_partition``      fail: 43 clock segments below M5; no unpadded cell, no wire
+                         on a reserved track, no misaligned partition track
+``scan_shift_partition`` pass: 4 chains of 519, 518, 518 and 518 flip-flops
+``rules_top``            fail: 52 clock segments below M6; no unpadded cell, no wire
+                         on a reserved track, no misaligned partition track
+``flat_timing``          fail: func setup -25.0 ps at SS on 2 paths (TNS -40.6 ps),
+                         hold +16.5 ps at SS and +4.6 ps at FF; shift setup
+                         +612.0 ps, hold +6.7 ps at FF; clk over 10,811 registers:
+                         insertion 337.7 to 400.5 ps (mean 363.4), skew 62.9 ps at
+                         SS, 47.4 ps at FF
+``scan_shift_top``       pass: 20 chains
+``reset_sim``            pass: four-state reset simulation and the reset edge check
+``scan_ports``           pass: 20 top chains, 4 partition chains, 0 faults
+``scan_ports_case``      pass: each bad case fails with its own fault
+``targets``              pass: utilization 48.11%, 0 of 471 input registers over
+                         10 um (worst 8.78 um), SLVT 0.67% / 0.10% / 0.60%,
+                         channels 11.568 and 11.904 um, remote latencies 3 and 7
+                         cycles
+======================== ============================================================
+
+Every figure equals ``eco-top-5``'s at the top and ``clean-4``'s at the
+partition: the sign-off figures that ``--record`` wrote to
+``runs/signoff.csv`` are the same to the last digit at both levels, as are
+the flat timing table and the targets. The layout pictures in
+``doc/images`` are drawn from this run's databases by
+``scripts/layout_image.py``; three are byte for byte the committed ones, and
+the top's placed picture is drawn again with the partitions and SRAMs
+coloured.
+
+With both levels at ``SIGNOFF PASS``, the release bars were applied to the
+same build, each level in a run of its own (``signoff run
+signoff/NAME.toml --release -j 4 --out build/signoff/release_NAME``, from
+16:41 UTC, beside ``clean-9``). The partition's ended::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS picrite_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's had passed every group but DRC, which was still running, when
+this was written.
+
+
+``clean-9``: trial ``model-slew-2``, commit 47c2288
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second trial of a partition model with an input slew limit, run as a
+clean run beside ``clean-8`` (``make signoff NUM_THREADS=8``, 14:08 to
+17:28 UTC). It ended ``signoff: 14 passed, 4 failed``: the top's sign-off,
+flat timing and the rules check at both levels failed; the partition's
+sign-off, both scan shift runs, the reset simulation, the scan-port checks
+and the targets passed. The change (``flow/top_abstract.tcl``, ``flow/top.mk``,
+``flow/settings_picrite.tcl``, ``flow/eco.tcl``): setup times taken at
+150 ps of input slew and hold times at none, as in ``model-slew-1``; the
+views that sign-off reads and that are handed over give every data input
+that limit as its ``max_transition``, while the top's stages read a copy,
+``flow_picrite_cluster_CORNER.lib``, limited to 100 ps, so that the repair
+aims at 75 ps before the ECO and 90 ps in it. In ``model-slew-1`` the ECO
+had aimed at 135 ps and left 4 inputs up to 174.4 ps. The ECO also sized up
+clock leaves over 75 ps at SS rather than 100, since that trial had missed
+the clock slew on one pin at 64.7 ps at TT.
+
+The partition was built as in ``clean-8`` and signed off the same way
+(``SIGNOFF PASS picrite_cluster: 27 passed``). The top:
+
+=============================== ======================= =======================
+Figure                          ``clean-8`` (no slew)   ``clean-9`` (150 ps)
+=============================== ======================= =======================
+global route, setup before and  -91.3 and +33.4 ps      -249.6 and +8.8 ps
+after its repair
+hold buffers of the clock stage 2,874 and 2             2,264 and 5
+and of global route             478 and 7               1,328 and 40
+ECO: setup and hold read from   +32.2 and -2.1 ps       -11.5 and -1.0 ps
+sign-off's extraction
+ECO: clock leaves sized up      0                       1 (``clkbuf_leaf_4_clk``,
+                                                        115.4 ps at SS)
+placed cells, wire              15,626, 324,631 um      16,968, 327,979 um
+sign-off                        ``SIGNOFF PASS``, 28    ``SIGNOFF FAIL``, 27
+                                                        passed, slack failed
+sign-off setup, func, SS        +31.8 ps                +0.9 ps (``bundle_valid``
+                                                        to ``u_cluster2/adv``)
+sign-off hold, FF               +3.1 ps                 -3.1 ps (``bundle_lsu[47]``
+                                                        to ``u_input_buffer.
+                                                        entry1[315]``)
+sign-off electrical             pass                    pass: every partition
+                                                        input under 150 ps,
+                                                        worst at TT 87.5 ps
+sign-off clock slew, TT         34.7 ps                 36.2 ps
+static drop VDD, VSS            2.02%, 2.46%            2.02%, 2.46%
+flat, func setup at SS          -25.0 ps, 2 paths       +13.6 ps
+flat, func hold at FF           +4.6 ps                 -7.3 ps, 3 paths
+flat, skew and insertion at SS  62.9 and 400.5 ps       73.6 and 412.8 ps
+rules check, top                52 clock segments       95 clock segments
+=============================== ======================= =======================
+
+The model did what it was meant to: the top now closes against setup times
+that hold at the slews it drives, flat setup met with 13.6 ps to spare, and
+no partition input exceeded the limit. What failed is hold at FF on top
+input ports into the input buffer's registers: ``bundle_lsu[47]`` reaches
+``u_input_buffer.entry1[315]`` through one hold buffer and the port buffer,
+and that register's clock comes 256.8 ps after the edge through its clock
+gate's tree. The ECO's hold repair, on sign-off's extraction before the
+ECO's route, ended with every endpoint at +4.9 ps or more (the worst
+``entry1[314]``); after the ECO's route sign-off read -3.1 ps at
+``entry1[315]``, and flat timing -7.3 ps, its input delays starting 4.3 ps
+earlier (218.3 ps at FF against 222.6 ps in sign-off's path), with
+``entry1[314]`` at -1.7 ps and ``scan_in[17]`` into an SI pin at -0.1 ps. The cause of the 8 ps between the
+ECO's view and sign-off's on that path was not found in this session; the
+run was not repeated, since a clean run takes three and a half hours.
+Release 1.0 keeps the model at no slew, and the change is reverted on
+``main`` (commit 8ed3e60). Flat timing stays open.
 
 ``clean-4``
 ~~~~~~~~~~~
