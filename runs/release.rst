@@ -565,8 +565,10 @@ signoff/NAME.toml --release -j 4 --out build/signoff/release_NAME``, from
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS picrite_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The top's had passed every group but DRC, which was still running, when
-this was written.
+and the top's::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS picrite: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 
 ``clean-9``: trial ``model-slew-2``, commit 47c2288
@@ -632,9 +634,12 @@ ECO's route, ended with every endpoint at +4.9 ps or more (the worst
 ``entry1[314]``); after the ECO's route sign-off read -3.1 ps at
 ``entry1[315]``, and flat timing -7.3 ps, its input delays starting 4.3 ps
 earlier (218.3 ps at FF against 222.6 ps in sign-off's path), with
-``entry1[314]`` at -1.7 ps and ``scan_in[17]`` into an SI pin at -0.1 ps. The cause of the 8 ps between the
-ECO's view and sign-off's on that path was not found in this session; the
-run was not repeated, since a clean run takes three and a half hours.
+``entry1[314]`` at -1.7 ps and ``scan_in[17]`` into an SI pin at -0.1 ps.
+The flow's own report after the ECO already read -2.6 ps there, so the
+8 ps came with the ECO's route of its 39 changed nets or with the final
+stage; which of the two, and on which net, was not traced before the
+release, and the run was not repeated, since a clean run takes three and a
+half hours.
 Release 1.0 keeps the model at no slew, and the change is reverted on
 ``main`` (commit 8ed3e60). Flat timing stays open.
 

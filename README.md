@@ -109,8 +109,6 @@ Open, each with its figure and cause in `signoff/pending` and
 * the rules check: 43 clock segments below M5 in the partition and 52 below
   M6 at the top (`rules_check`), after three attempts (trunk alone, straps
   spread, lower layers blocked but for pin windows);
-* the release bars (`signoff run ... --release`) of both levels, given in
-  the release section below;
 * stage stamps that hash only what each stage reads (a settings file or the
   partition's abstract still reruns its whole level), and the port-buffer
   rule of the ECO still apart from `flow/port_buffers.tcl`.
@@ -133,9 +131,10 @@ command at each level:
 With both levels at `SIGNOFF PASS`, the release bars were applied to the
 same build (`signoff run signoff/NAME.toml --release -j 4`):
 `picrite_cluster` ended `SIGNOFF PASS picrite_cluster: 28 passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults`, its recorded
-figures equal to `runs/signoff.csv`; the top's release run had not ended
-when this was written.
+applicable: lock, frozen, antenna, rebuilt, levels, faults` and `picrite`
+ended `SIGNOFF PASS picrite: 29 passed; not applicable: lock, frozen,
+antenna, rebuilt, faults`, each with its recorded figures equal to
+`runs/signoff.csv`.
 
 The remote write and read latencies, 3 and 7 cycles against 5 and 8, come
 from the bench's latency run (`+test=latency`) and the throughput, 12
