@@ -635,11 +635,30 @@ ECO's route, ended with every endpoint at +4.9 ps or more (the worst
 ``entry1[315]``, and flat timing -7.3 ps, its input delays starting 4.3 ps
 earlier (218.3 ps at FF against 222.6 ps in sign-off's path), with
 ``entry1[314]`` at -1.7 ps and ``scan_in[17]`` into an SI pin at -0.1 ps.
-The flow's own report after the ECO already read -2.6 ps there, so the
-8 ps came with the ECO's route of its 39 changed nets or with the final
-stage; which of the two, and on which net, was not traced before the
-release, and the run was not repeated, since a clean run takes three and a
-half hours.
+The flow's own report after the ECO already read -2.6 ps there. Timed
+afterwards at FF alone, as sign-off times it (an OpenROAD session on the
+run's databases: ``5_route.odb`` with sign-off's extraction before the ECO,
+``6_final.odb`` with its final extraction), the path went from +1.0 to
+-3.1 ps:
+
+============================== ================= =================
+Path to ``entry1[315]``, FF    before the ECO    after it
+============================== ================= =================
+input delay's reference clock  223.8 ps          222.6 ps
+port net ``bundle_lsu[47]``    9.0 fF, 12.2 ps   5.8 fF, 7.5 ps
+``hold11697`` (BUFx2)          24.4 ps           21.0 ps
+port buffer (BUFx2)            13.4 ps           18.4 ps
+clock at the register          256.5 ps          256.8 ps
+hold slack                     +1.0 ps           -3.1 ps
+============================== ================= =================
+
+``hold11697`` did not move; the path's wires changed in the ECO's route,
+the port net losing 3.2 fF and the port buffer's output net gaining 0.6 fF. The ECO's hold repair judged the path on the wires
+before its route, and with both corners loaded in one session, which read
+the neighbouring ``entry1[314]`` 1.1 ps better than FF alone (-1.0 against
+-2.1 ps before the repair). A repair that keeps a margin for the nets that
+its own route may change, judged at FF alone, is the next step; the run was
+not repeated, since a clean run takes three and a half hours.
 Release 1.0 keeps the model at no slew, and the change is reverted on
 ``main`` (commit 8ed3e60). Flat timing stays open.
 
