@@ -156,12 +156,12 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(OPENROAD) $(DRT_TCL))
 
 # Timing ECO on the routed block
-# With ECO=1 the final stage reads 5_eco.odb in place of 5_route.odb. Each
-# level sets its default, so that a goal run without it, such as make rules,
-# does not rebuild the final database from another source.
+# With ECO=1 the final stage reads 5_eco.odb in place of 5_route.odb, and with ECO=2 the second pass's
+# 5_eco2.odb. Each level sets its default, so that a goal run without it, such as make rules, does not
+# rebuild the final database from another source.
 picrite_cluster_ECO := 1
 ECO ?= $(or $($(LEVEL)_ECO),0)
-FINAL_SOURCE := $(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_route.odb)
+FINAL_SOURCE := $(BUILD)/$(if $(filter 1,$(ECO)),5_eco.odb,$(if $(filter 2,$(ECO)),5_eco2.odb,5_route.odb))
 
 # ECO_PARASITICS names a folder of sign-off's extraction (SS.spef, FF.spef); with it the stage repairs
 # timing as well, and the files' content joins the stage's inputs. It defaults to the level's eco_rc
@@ -174,7 +174,18 @@ $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
 		$(ECO_SPEFS) $(COMMON)
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
-	$(call run_stage,5_eco,ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_eco,ECO_PASS=1 ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
+
+# Second ECO pass, from sign-off's extraction of the first pass's final database in eco_rc2
+ECO2_PARASITICS ?= $(BUILD)/eco_rc2
+ECO2_SPEFS := $(ECO2_PARASITICS)/SS.spef $(ECO2_PARASITICS)/FF.spef
+
+$(STAMPS)/eco2: $(BUILD)/5_eco.odb FORCE
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) flow/eco.tcl flow/rules.tcl flow/hold_mend.tcl \
+		$(ECO2_SPEFS) $(COMMON)
+
+$(BUILD)/5_eco2.odb: $(STAMPS)/eco2
+	$(call run_stage,5_eco2,ECO_PASS=2 ECO_PARASITICS=$(ECO2_PARASITICS) $(OPENROAD) flow/eco.tcl)
 
 # Final database, netlist, parasitics and timing
 $(STAMPS)/final: $(FINAL_SOURCE) FORCE
@@ -218,13 +229,14 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
 
 include flow/views.mk
 
-.PHONY: scan cts grt route eco final rules image_final views
+.PHONY: scan cts grt route eco eco2 final rules image_final views
 
 scan: $(BUILD)/4_1_scan.odb
 cts: $(BUILD)/4_2_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+eco2: $(BUILD)/5_eco2.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 rules: $(BUILD)/6_rules.pass
 image_final: $(BUILD)/6_final.png

@@ -11,18 +11,29 @@ set_thread_count $::env(NUM_THREADS)
 # 5_eco.odb takes the place of 5_route.odb in the final stage (make final
 # ECO=1). The stage routes again the nets of the router's remaining
 # violations and, given ECO_PARASITICS, repairs timing first.
+# A second pass (ECO_PASS=2, make final ECO=2) repairs 5_eco.odb again from sign-off's extraction of
+# the first pass's routed result, into 5_eco2.odb. A net that a repair splits keeps its extracted
+# parasitics whole in the timer, so the loads left on it read slower than they route: in clean-9 a
+# hold buffer on a sibling load took bundle_lsu[47]'s net from 9.0 to 5.8 fF, and a path that the
+# first pass read at +4.9 ps of hold reached sign-off at -3.1 ps.
 # The top reads its partition's and SRAMs' views with the kit's, and frees the scan ports for hold
 # repair, as its own stages do, so that shift-mode hold is repaired too.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$eco_pass ni {1 2}} {
+  error "eco: ECO_PASS must be 1 or 2, not $eco_pass"
+}
+set source_name [expr {$eco_pass == 1 ? "5_route" : "5_eco"}]
+set stage_name [expr {$eco_pass == 1 ? "5_eco" : "5_eco2"}]
 set top [expr {$::env(LEVEL) eq "picrite"}]
 if {$top} {
   source flow/top_views.tcl
-  read_db $build_dir/5_route.odb
+  read_db $build_dir/$source_name.odb
   top_read_libs
   top_clean_instance_names [ord::get_db_block]
   set free_ports {scan_en scan_mode}
 } else {
   kit_read_libs $repair_vts
-  read_db $build_dir/5_route.odb
+  read_db $build_dir/$source_name.odb
   set free_ports {}
 }
 set_dont_use $kit_dont_use
@@ -45,13 +56,24 @@ set eco_hold_margin 3
 set eco_slew_margin 10
 set eco_mend_cell HB1xp67_ASAP7_75t_L
 set eco_mend_setup_room 25
-set eco_clock_slew 100
+set eco_clock_slew 75
 set eco_clock_buffer BUFx16f_ASAP7_75t_L
 set eco_access_rounds 3
 set repair 0
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   set repair 1
 }
+if {$eco_pass > 1 && !$repair} {
+  error "eco: pass $eco_pass needs sign-off's extraction in ECO_PARASITICS"
+}
+
+# Hold margin at the top's input registers
+# Flat timing counts the input delays from the register nearest the mean clock arrival of every
+# register of the die, which came 4.3 ps earlier at FF than the top's own in clean-9, so a path from an
+# input port meets flat hold only with that much slack at sign-off. Registers fed from the ports with hold checks
+# get a delay cell at their data pin below this margin, where setup has eco_mend_setup_room.
+set eco_port_hold_margin 10
+set eco_unheld_ports {clk pclk scan_en scan_mode rst_n presetn}
 if {$repair} {
   foreach {corner file} {ss SS.spef ff FF.spef} {
     set spef [file join $::env(ECO_PARASITICS) $file]
@@ -69,6 +91,44 @@ if {$repair} {
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# List the register pins that input ports reach through gates
+# The walk goes through combinational cells and stops at registers, SRAMs and partitions.
+proc port_fed_pins {block ports} {
+  set found [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach name $ports {
+    set net [[$block findBTerm $name] getNet]
+    if {$net ne "NULL"} {
+      lappend queue $net
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
+        dict set found [$iterm getName /] 1
+      } elseif {![$master isBlock]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
 
 # Record placements and connections
 proc snapshot {block} {
@@ -153,7 +213,10 @@ if {$repair} {
     # A leaf of the register tree spanned 92 x 89 um of the hub, and its clock pins reached 104 ps of slew
     # at TT against 60 (eco-top-2's first sign-off). Splitting it clocked its far half 28 ps later and
     # broke hold by 18 ps at FF, so the leaf's driver takes the strongest buffer instead, where a leaf
-    # that drives only registers and SRAMs has a clock pin over eco_clock_slew at SS.
+    # that drives only registers and SRAMs has a clock pin over eco_clock_slew at SS. At 100 ps the
+    # trial model-slew-1 left one leaf pin at 64.7 ps at TT against sign-off's 60. The tree is 1.32
+    # times as slow at SS as at TT (eco-top-5's insertion, 367.6 against 278.9 ps), so 60 ps at TT is
+    # about 79 at SS, and 75 ps leaves a margin.
     set sized {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} {
@@ -190,8 +253,24 @@ if {$repair} {
   }
   repair_timing -hold -hold_margin $eco_hold_margin
 
-  set mended [mend_hold $eco_hold_margin $eco_mend_setup_room $eco_mend_cell eco_hold]
+  set prefix [expr {$eco_pass == 1 ? "eco" : "eco$eco_pass"}]
+  set mended [mend_hold $eco_hold_margin $eco_mend_setup_room $eco_mend_cell ${prefix}_hold]
   puts "eco: $mended hold endpoints mended with $eco_mend_cell"
+  if {$top} {
+    set held_ports [lmap port [get_ports *] {
+      expr {[get_property $port direction] eq "input" && [get_full_name $port] ni $eco_unheld_ports ? $port : [continue]}
+    }]
+    set port_loads [port_fed_pins $block [lmap port $held_ports {get_full_name $port}]]
+    set port_pins [lmap pin [all_registers -data_pins] {
+      expr {[dict exists $port_loads [get_full_name $pin]] ? $pin : [continue]}
+    }]
+    if {![llength $port_pins]} {
+      error "eco: no register data pin is fed from the input ports"
+    }
+    set mended [mend_hold $eco_port_hold_margin $eco_mend_setup_room $eco_mend_cell ${prefix}_port_hold $port_pins]
+    puts "eco: [llength $port_pins] register data pins fed from [llength $held_ports] input ports,\
+      $mended mended to $eco_port_hold_margin ps"
+  }
   if {[llength $free_ports]} {
     set_case_analysis 0 [get_ports $free_ports]
   }
@@ -244,7 +323,7 @@ if {$repair} {
 }
 
 # Add the nets of the router's remaining violations
-set report $build_dir/5_route_drc.rpt
+set report $build_dir/${source_name}_drc.rpt
 if {![file exists $report]} {
   error "eco: no router report $report"
 }
@@ -261,7 +340,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
 puts "eco: $violations router violations in $report"
 
 # Add the nets of the pins that an earlier round's router found without an access point
-set access_file $build_dir/5_eco_access.txt
+set access_file $build_dir/${stage_name}_access.txt
 set access_round [expr {[info exists ::env(ECO_ACCESS_ROUND)] ? $::env(ECO_ACCESS_ROUND) : 0}]
 if {$access_round == 0} {
   file delete $access_file
@@ -310,7 +389,7 @@ if {$dropped || [dict size $changed]} {
   }
   puts "eco: guides of $kept routed nets cleared"
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build_dir/${stage_name}_drc.rpt -droute_end_iter 64 -verbose 1} message]
   set routed_log [utl::teeStringEnd]
   if {$failed} {
     set pins [lmap {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $routed_log] {set pin}]
@@ -328,7 +407,7 @@ if {$dropped || [dict size $changed]} {
     exit 0
   }
 } else {
-  file copy -force $report $build_dir/5_eco_drc.rpt
+  file copy -force $report $build_dir/${stage_name}_drc.rpt
   puts "eco: nothing to route"
 }
 # The top fills with decaps as well, as its global route stage does
@@ -340,13 +419,13 @@ if {$top} {
 }
 global_connect
 check_placement -verbose
-check_antennas -report_file $build_dir/5_eco_antenna.rpt
+check_antennas -report_file $build_dir/${stage_name}_antenna.rpt
 
 # Count the router's violations
-set input [open $build_dir/5_eco_drc.rpt]
+set input [open $build_dir/${stage_name}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $input]]
 close $input
 puts "eco: $violations routing violations"
 
 # Save
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$stage_name.odb

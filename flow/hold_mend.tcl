@@ -6,10 +6,13 @@
 # port budgets count from. A delay cell at each such data pin mends it where setup has the room.
 # The data pins are read by their slack properties and listed before the first insertion: the paths
 # that find_timing_paths returns after a repair crashed the timer when read. Returns the number of cells
-# inserted.
-proc mend_hold {margin setup_room cell prefix} {
+# inserted. PINS narrows the search to those data pins.
+proc mend_hold {margin setup_room cell prefix {pins {}}} {
+  if {![llength $pins]} {
+    set pins [all_registers -data_pins]
+  }
   set short {}
-  foreach pin [all_registers -data_pins] {
+  foreach pin $pins {
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
     if {[string is double -strict $hold] && [string is double -strict $setup] && $hold < $margin

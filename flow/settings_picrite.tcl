@@ -28,7 +28,9 @@ set partition picrite_cluster
 set partition_instances {u_cluster0 u_cluster1 u_cluster2 u_cluster3}
 set partition_dir [file join $::env(BUILD_DIR) abstract]
 set partition_lef [file join $partition_dir $partition.lef]
-set partition_libs [dict create ss [file join $partition_dir ${partition}_ss.lib] ff [file join $partition_dir ${partition}_ff.lib]]
+# The stages read the flow's copies, whose data inputs carry a tighter slew limit than the views that
+# sign-off reads and that are handed over (flow/top_abstract.tcl).
+set partition_libs [dict create ss [file join $partition_dir flow_${partition}_ss.lib] ff [file join $partition_dir flow_${partition}_ff.lib]]
 lappend kit_macro_lefs $partition_lef
 lappend kit_macro_libs [dict get $partition_libs ss]
 

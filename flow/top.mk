@@ -36,8 +36,11 @@ ifeq ($(LEVEL),picrite)
 # Point PARTITION_DB at a stand-in to work before the partition is placed.
 PARTITION_DB ?= build/picrite_cluster/4_place.odb
 ABSTRACT_DIR := $(BUILD)/abstract
-ABSTRACT_VIEWS := $(ABSTRACT_DIR)/picrite_cluster.lef $(ABSTRACT_DIR)/picrite_cluster_ss.lib \
-	$(ABSTRACT_DIR)/picrite_cluster_tt.lib $(ABSTRACT_DIR)/picrite_cluster_ff.lib
+# Each corner's session also writes the flow's copy of its view, flow_picrite_cluster_CORNER.lib, which
+# differs only in a tighter input slew limit (flow/top_abstract.tcl); the top's stages read the copies,
+# and sign-off and the hand-off views the others.
+ABSTRACT_VIEWS := $(ABSTRACT_DIR)/picrite_cluster.lef \
+	$(foreach corner,ss tt ff,$(ABSTRACT_DIR)/picrite_cluster_$(corner).lib $(ABSTRACT_DIR)/flow_picrite_cluster_$(corner).lib)
 ABSTRACT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF, \
 	$(KIT_DIR)/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
 	$(KIT_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
@@ -52,10 +55,10 @@ ABSTRACT_RUN = ABSTRACT_SOURCE=$(PARTITION_DB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 
 abstract: $(ABSTRACT_VIEWS)
 
-$(ABSTRACT_DIR)/picrite_cluster.lef $(ABSTRACT_DIR)/picrite_cluster_ss.lib &: $(ABSTRACT_INPUTS)
+$(ABSTRACT_DIR)/picrite_cluster.lef $(ABSTRACT_DIR)/picrite_cluster_ss.lib $(ABSTRACT_DIR)/flow_picrite_cluster_ss.lib &: $(ABSTRACT_INPUTS)
 	$(call run_stage,0_abstract_ss,$(ABSTRACT_RUN) ABSTRACT_CORNER=ss $(OPENROAD) flow/top_abstract.tcl)
 
-$(ABSTRACT_DIR)/picrite_cluster_%.lib: $(ABSTRACT_INPUTS)
+$(ABSTRACT_DIR)/picrite_cluster_%.lib $(ABSTRACT_DIR)/flow_picrite_cluster_%.lib: $(ABSTRACT_INPUTS)
 	$(call run_stage,0_abstract_$*,$(ABSTRACT_RUN) ABSTRACT_CORNER=$* $(OPENROAD) flow/top_abstract.tcl)
 
 # Synthesis reads the SS view as a black box, and the floorplan the LEF and the pin order.
@@ -72,8 +75,8 @@ picrite_DRT_TCL := flow/top_drt.tcl
 picrite_FINAL_TCL := flow/top_final.tcl
 picrite_COMMON := flow/top_views.tcl $(ABSTRACT_VIEWS)
 picrite_LOG_CHECKED := 4_1_scan 4_2_cts 5_1_grt
-# The routed top takes the ECO stage by default, as the partition does
-picrite_ECO := 1
+# The routed top takes both ECO passes by default
+picrite_ECO := 2
 
 # Stream out
 # The partition's own GDS is merged in when it exists; until then its LEF abstract stands in, streamed

@@ -46,12 +46,16 @@ read_sdc $::env(SDC_FILE)
 # write_timing_model gives each data input one scalar setup time and one hold time, taken at the input
 # slew of the session. Written at no slew, the model read eco-top-2's slowest path into a partition
 # input 38 ps better than flat timing did: the top drove that input at 162 ps, and the partition's first
-# hold buffer then took 174.5 ps. With a limit above 0, setup times are taken at that slew and hold times
-# at none, and every data input gets the limit as its max_transition, which the top's repair and
-# sign-off's electrical check then hold it to. 0 writes the model at no slew, as release 1.0 did; 150 ps
-# was tried on the top, which then met flat timing and missed the limit on 4 inputs (the run record of
-# the release).
-set input_slew_limit 0.0
+# hold buffer then took 174.5 ps; eco-top-5's top passed sign-off at +31.8 ps and missed flat timing by
+# 25.0 ps the same way. So setup times are taken at input_slew_limit and hold times at none (the fastest
+# data edge is the earliest), and every data input of the handed-over view carries that limit as its
+# max_transition, which sign-off's electrical check holds the top to. 150 ps met flat timing in the
+# trial model-slew-1 (+13.6 ps), where the top's repair aimed at the limit less its margin and still
+# left 4 inputs up to 174.4 ps, 29% over the ECO's aim of 135 ps. The top's own stages therefore read a
+# copy, flow_picrite_cluster_CORNER.lib, identical but for a limit of flow_slew_limit: with 100 ps the
+# stages before the ECO aim at 75 ps and the ECO at 90, and the same overshoot stays under 150.
+set input_slew_limit 150.0
+set flow_slew_limit 100.0
 set data_inputs [all_inputs -no_clocks]
 if {$input_slew_limit > 0} {
   set_input_transition -max $input_slew_limit $data_inputs
@@ -86,37 +90,48 @@ set lib_file [file join $out_dir ${design_top}_$corner.lib]
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $lib_file
 
 # Give every data input the slew limit at which its setup time was taken
-if {$input_slew_limit > 0} {
-  set input [open $lib_file]
-  set text [read $input]
-  close $input
-  set data_names [dict create]
-  foreach port $data_inputs {
-    dict set data_names [get_full_name $port] 1
-  }
+# limited_view FILE LIMIT writes the model with LIMIT as the max_transition of every data input and
+# returns how many pins took it.
+set input [open $lib_file]
+set model_text [read $input]
+close $input
+set data_names [dict create]
+foreach port $data_inputs {
+  dict set data_names [get_full_name $port] 1
+}
+proc limited_view {file limit} {
+  global model_text data_names
   set limited 0
   set pin ""
   set lines {}
-  foreach line [split $text \n] {
+  foreach line [split $model_text \n] {
     lappend lines $line
     if {[regexp {^\s*bus\(} $line]} {
       set pin ""
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
       set pin $name
     } elseif {[dict exists $data_names $pin] && [regexp {^(\s*)direction : input;} $line -> indent]} {
-      lappend lines [format "%smax_transition : %.1f;" $indent $input_slew_limit]
+      lappend lines [format "%smax_transition : %.1f;" $indent $limit]
       incr limited
     }
   }
-  if {$limited != [llength $data_inputs]} {
-    error "abstract: gave $limited pins the slew limit, but the partition has [llength $data_inputs] data inputs"
+  if {$limited != [dict size $data_names]} {
+    error "abstract: gave $limited pins the slew limit, but the partition has [dict size $data_names] data inputs"
   }
-  set output [open $lib_file w]
+  set output [open $file w]
   puts -nonewline $output [join $lines \n]
   close $output
+  return $limited
+}
+set flow_lib_file [file join $out_dir flow_${design_top}_$corner.lib]
+if {$input_slew_limit > 0} {
+  set limited [limited_view $lib_file $input_slew_limit]
+  limited_view $flow_lib_file $flow_slew_limit
   puts "abstract: wrote $lib_file, with setup times at $input_slew_limit ps of input slew and that limit on $limited data inputs"
+  puts "abstract: wrote $flow_lib_file for the top's stages, the same with a limit of $flow_slew_limit ps"
 } else {
-  puts "abstract: wrote $lib_file, at no input slew"
+  file copy -force $lib_file $flow_lib_file
+  puts "abstract: wrote $lib_file, at no input slew, and its copy $flow_lib_file for the top's stages"
 }
 
 # Measure the clock insertion to the registers

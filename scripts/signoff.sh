@@ -11,7 +11,7 @@ out=build/signoff
 threads=${NUM_THREADS:-8}
 jobs=${SIGNOFF_JOBS:-8}
 partition_eco=${PARTITION_ECO:-1}
-top_eco=${TOP_ECO:-1}
+top_eco=${TOP_ECO:-2}
 source scripts/steps.sh
 
 # Pass when the sign-off report's verdict is PASS
@@ -26,23 +26,30 @@ mkdir -p $out
 # Build one level to GDS: build NAME LEVEL ECO GOALS [MAKE ARGUMENTS...]
 # With the ECO, a first final database is extracted by sign-off alone into build/LEVEL/eco_rc, and the
 # ECO stage repairs hold and slew from that extraction: on the partition it read the inputs' hold 8 ps
-# worse than the flow's own. A kept eco_rc folder serves again.
+# worse than the flow's own. With ECO=2 the first pass's final database is extracted in turn into
+# eco_rc2, and a second pass repairs from it. A kept folder serves again. The passes before the last
+# leave out the hand-off views.
 extract() {
-  local level=$1
-  signoff run signoff/$level.toml -j "$jobs" --only parasitics --out $out/${level}_rc &&
-    mkdir -p build/$level/eco_rc &&
-    cp $out/${level}_rc/parasitics/SS.spef $out/${level}_rc/parasitics/FF.spef build/$level/eco_rc/
+  local level=$1 folder=$2
+  signoff run signoff/$level.toml -j "$jobs" --only parasitics --out $out/${level}_$folder &&
+    mkdir -p build/$level/$folder &&
+    cp $out/${level}_$folder/parasitics/SS.spef $out/${level}_$folder/parasitics/FF.spef build/$level/$folder/
 }
 build() {
   local name=$1 level=$2 eco=$3 goals=$4
   shift 4
-  if ((eco)) && [[ ! -d build/$level/eco_rc ]]; then
-    step ${name}_route make $goals LEVEL=$level NUM_THREADS=$threads ECO=1 "$@"
-    NEEDS=${name}_route step ${name}_rc extract $level
-    NEEDS=${name}_rc step $name make $goals LEVEL=$level NUM_THREADS=$threads ECO=1 "$@"
-  else
-    step $name make $goals LEVEL=$level NUM_THREADS=$threads ECO=$eco "$@"
-  fi
+  local needs=${NEEDS:-} pass folder label
+  for ((pass = 1; pass <= eco; pass++)); do
+    folder=eco_rc$( ((pass > 1)) && echo $pass)
+    label=$( ((pass > 1)) && echo eco$((pass - 1)) || echo route)
+    if [[ ! -d build/$level/$folder ]]; then
+      NEEDS=$needs step ${name}_$label make ${goals/views/} LEVEL=$level NUM_THREADS=$threads \
+        ECO=$((pass > 1 ? pass - 1 : 1)) "$@"
+      NEEDS=${name}_$label step ${name}_${folder#eco_} extract $level $folder
+      needs=${name}_${folder#eco_}
+    fi
+  done
+  NEEDS=$needs step $name make $goals LEVEL=$level NUM_THREADS=$threads ECO=$eco "$@"
 }
 
 # Partition to GDS with its hand-off views
