@@ -93,7 +93,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # List the register pins that input ports reach through gates
-# The walk goes through combinational cells and stops at registers, SRAMs and partitions.
+# The walk goes through combinational cells and stops at registers, SRAMs and partitions. The database
+# escapes brackets in instance names and the timer does not, so the pins are named without escapes.
 proc port_fed_pins {block ports} {
   set found [dict create]
   set seen [dict create]
@@ -117,7 +118,7 @@ proc port_fed_pins {block ports} {
       }
       set master [[$iterm getInst] getMaster]
       if {[$master isSequential]} {
-        dict set found [$iterm getName /] 1
+        dict set found [string map {\\ {}} [$iterm getName /]] 1
       } elseif {![$master isBlock]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -262,7 +263,7 @@ if {$repair} {
     }]
     set port_loads [port_fed_pins $block [lmap port $held_ports {get_full_name $port}]]
     set port_pins [lmap pin [all_registers -data_pins] {
-      expr {[dict exists $port_loads [get_full_name $pin]] ? $pin : [continue]}
+      expr {[dict exists $port_loads [string map {\\ {}} [get_full_name $pin]]] ? $pin : [continue]}
     }]
     if {![llength $port_pins]} {
       error "eco: no register data pin is fed from the input ports"
