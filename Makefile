@@ -70,8 +70,10 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 # Stage inputs
 # A stage is redone when the content of its inputs changes. The makefiles are
 # not among them, so that a new goal does not rebuild the block; what a rule
-# passes to its stage stands in STAMP_TEXT.
-COMMON := flow/kit.tcl $(SETTINGS) $($(LEVEL)_COMMON)
+# passes to its stage stands in STAMP_TEXT. Each stamp hashes its stage script
+# with the scripts it sources and only the settings values they name
+# (scripts/stage_inputs.tcl), so an edit reruns from the first stage that
+# reads it.
 STAMP_TEXT = $(LEVEL) $(NUM_THREADS) $(KIT) $(RTL) $(SDC)
 
 .PHONY: synth floorplan pdn place image clean clean_kit FORCE
@@ -84,28 +86,28 @@ image: $(BUILD)/4_place.png
 
 # Synthesis
 $(STAMPS)/synth: $(KIT_LIBS) FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $(RTL) $(SYNTH_TCL) $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage $(SYNTH_TCL) $(RTL)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(call run_stage,1_synth,TMPDIR=/tmp yosys -q -l $(BUILD)/1_synth.yosys.log -c $(SYNTH_TCL))
 
 # Floorplan, scan flops, rules and taps
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) $(FLOORPLAN_TCL) flow/scan_swap.tcl flow/rules.tcl scripts/boundary.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage $(FLOORPLAN_TCL) $< $(SDC)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,2_floorplan,$(OPENROAD) $(FLOORPLAN_TCL))
 
 # Power grid
 $(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(PDN_TCL) $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage $(PDN_TCL) $<
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 	$(call run_stage,3_pdn,$(OPENROAD) $(PDN_TCL))
 
 # Placement
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) $(PLACE_TCL) flow/rules.tcl flow/port_buffers.tcl scripts/boundary.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage $(PLACE_TCL) $< $(SDC)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
 	$(call run_stage,4_place,$(OPENROAD) $(PLACE_TCL))
@@ -119,7 +121,7 @@ $(BUILD)/4_place.png: $(BUILD)/4_place.odb scripts/layout_image.py
 
 # Scan chains, stitched by location
 $(STAMPS)/scan: $(BUILD)/4_place.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) $(SCAN_TCL) flow/rules.tcl flow/port_buffers.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage $(SCAN_TCL) $< $(SDC)
 
 $(BUILD)/4_1_scan.odb: $(STAMPS)/scan
 	$(call run_stage,4_1_scan,$(OPENROAD) $(SCAN_TCL))
@@ -127,7 +129,7 @@ $(BUILD)/4_1_scan.odb: $(STAMPS)/scan
 
 # Clock tree and timing repair
 $(STAMPS)/cts: $(BUILD)/4_1_scan.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) $(CTS_TCL) flow/rules.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage $(CTS_TCL) $< $(SDC)
 
 $(BUILD)/4_2_cts.odb: $(STAMPS)/cts
 	$(call run_stage,4_2_cts,$(OPENROAD) $(CTS_TCL))
@@ -135,7 +137,7 @@ $(BUILD)/4_2_cts.odb: $(STAMPS)/cts
 
 # Global route
 $(STAMPS)/grt: $(BUILD)/4_2_cts.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) $(GRT_TCL) flow/rules.tcl flow/hold_mend.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage $(GRT_TCL) $< $(SDC)
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run_stage,5_1_grt,$(OPENROAD) $(GRT_TCL))
@@ -143,14 +145,14 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 
 # Clock trunk, routed alone ahead of the rest
 $(STAMPS)/trunk: $(BUILD)/5_1_grt.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< flow/drt_trunk.tcl $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage flow/drt_trunk.tcl $<
 
 $(BUILD)/5_2_trunk.odb: $(STAMPS)/trunk
 	$(call run_stage,5_2_trunk,$(OPENROAD) flow/drt_trunk.tcl)
 
 # Detailed route and fill
 $(STAMPS)/route: $(BUILD)/5_2_trunk.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(DRT_TCL) $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage $(DRT_TCL) $<
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(OPENROAD) $(DRT_TCL))
@@ -170,8 +172,8 @@ ECO_PARASITICS ?= $(wildcard $(BUILD)/eco_rc)
 ECO_SPEFS := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(if $(ECO_PARASITICS),timing)" $< $(SDC) flow/eco.tcl flow/rules.tcl flow/hold_mend.tcl \
-		$(ECO_SPEFS) $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(if $(ECO_PARASITICS),timing)" --stage flow/eco.tcl $< $(SDC) \
+		$(ECO_SPEFS)
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	$(call run_stage,5_eco,ECO_PASS=1 ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
@@ -181,15 +183,15 @@ ECO2_PARASITICS ?= $(BUILD)/eco_rc2
 ECO2_SPEFS := $(ECO2_PARASITICS)/SS.spef $(ECO2_PARASITICS)/FF.spef
 
 $(STAMPS)/eco2: $(BUILD)/5_eco.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" $< $(SDC) flow/eco.tcl flow/rules.tcl flow/hold_mend.tcl \
-		$(ECO2_SPEFS) $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage flow/eco.tcl $< $(SDC) \
+		$(ECO2_SPEFS)
 
 $(BUILD)/5_eco2.odb: $(STAMPS)/eco2
 	$(call run_stage,5_eco2,ECO_PASS=2 ECO_PARASITICS=$(ECO2_PARASITICS) $(OPENROAD) flow/eco.tcl)
 
 # Final database, netlist, parasitics and timing
 $(STAMPS)/final: $(FINAL_SOURCE) FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(FINAL_SOURCE)" $< $(SDC) $(FINAL_TCL) $(COMMON)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(FINAL_SOURCE)" --stage $(FINAL_TCL) $< $(SDC)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) $(FINAL_TCL))

@@ -73,7 +73,6 @@ picrite_CTS_TCL := flow/top_cts.tcl
 picrite_GRT_TCL := flow/top_grt.tcl
 picrite_DRT_TCL := flow/top_drt.tcl
 picrite_FINAL_TCL := flow/top_final.tcl
-picrite_COMMON := flow/top_views.tcl $(ABSTRACT_VIEWS)
 picrite_LOG_CHECKED := 4_1_scan 4_2_cts 5_1_grt
 # The routed top takes both ECO passes by default
 picrite_ECO := 2

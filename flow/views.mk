@@ -3,7 +3,8 @@
 # Sources and outputs
 # The goal reads 6_final.odb and its netlist, parasitics and GDS, and never rebuilds them, because a
 # stage among its prerequisites would start hours of work after an edit elsewhere. Run make final first.
-# A content stamp of those files and of the scripts decides what is written again.
+# A content stamp of those files, of the scripts and of the settings they name decides what is written
+# again. VIEW_SCRIPTS lists the sources for the manifest's note on the tree.
 VIEW_DIR := $(BUILD)/views
 VIEW_LOGS := $(VIEW_DIR)/logs
 VIEW_STAMP := $(VIEW_DIR)/stamps/source
@@ -40,7 +41,7 @@ $(VIEW_STAMP): FORCE
 	@for file in $(VIEW_FINAL); do \
 		if [[ ! -f $$file ]]; then echo "views: no $$file; run make final LEVEL=$(LEVEL) first"; exit 1; fi; \
 	done
-	@scripts/stamp.sh $@ "$(LEVEL)" $(VIEW_FINAL) $(VIEW_SCRIPTS) $(wildcard $(VIEW_ABSTRACT))
+	@scripts/stamp.sh $@ "$(LEVEL)" --stage flow/views.tcl $(VIEW_FINAL) $(SDC) $(wildcard $(VIEW_ABSTRACT))
 
 # Layout, netlist and parasitics, copied
 $(VIEW_COPIES): $(VIEW_DIR)/$(LEVEL).%: $(VIEW_STAMP)
