@@ -101,6 +101,9 @@ proc follow {script} {
     foreach {match argument} [regexp -all -inline {(?:^|[;\[\{])\s*source\s+(\S+)} $line] {
       set argument [string trimright $argument "\];\}"]
       set path [resolve $argument $script $number]
+      if {![file isfile $path]} {
+        fail "$script:$number: no file $path"
+      }
       if {[settings_file $path]} {
         read_text $path
         lappend closure $path
