@@ -172,8 +172,7 @@ ECO_PARASITICS ?= $(wildcard $(BUILD)/eco_rc)
 ECO_SPEFS := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(if $(ECO_PARASITICS),timing)" --stage flow/eco.tcl $< $(SDC) \
-		$(ECO_SPEFS)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(if $(ECO_PARASITICS),timing)" --stage flow/eco.tcl $< $(SDC) $(ECO_SPEFS)
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	$(call run_stage,5_eco,ECO_PASS=1 ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
@@ -183,8 +182,7 @@ ECO2_PARASITICS ?= $(BUILD)/eco_rc2
 ECO2_SPEFS := $(ECO2_PARASITICS)/SS.spef $(ECO2_PARASITICS)/FF.spef
 
 $(STAMPS)/eco2: $(BUILD)/5_eco.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage flow/eco.tcl $< $(SDC) \
-		$(ECO2_SPEFS)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage flow/eco.tcl $< $(SDC) $(ECO2_SPEFS)
 
 $(BUILD)/5_eco2.odb: $(STAMPS)/eco2
 	$(call run_stage,5_eco2,ECO_PASS=2 ECO_PARASITICS=$(ECO2_PARASITICS) $(OPENROAD) flow/eco.tcl)

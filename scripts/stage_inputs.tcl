@@ -3,6 +3,7 @@
 # Prints what a stage script reads, for its content stamp:
 #   file PATH            a script it sources, or a file that a settings value names
 #   setting NAME VALUE   a settings value, with backslashes and newlines escaped
+#   dynamic PATH         a script that reaches variables by computed names, so every setting counts
 #   procedure NAME ARGS BODY   a procedure that kit.tcl or a settings file defines
 #
 # The scripts it sources are followed through their static source lines. A
@@ -139,6 +140,18 @@ foreach path $closure {
   }
 }
 
+# Dynamic variable access
+# A variable reached through a name built at run time ([set $name], upvar,
+# global $name and the like) has no word of its own, so a script that does
+# this is taken to name every setting.
+set dynamic_pattern {(?:^|[;\[\{])\s*(?:set\s+[^\s;\]]*\$|global\s+[^;\]]*\$|(?:upvar|uplevel|subst|eval|namespace\s+eval)\M)|info\s+(?:vars|globals|exists\s+[^\s;\]]*\$)|\$::\{}
+set dynamic {}
+foreach path $closure {
+  if {![settings_file $path] && [regexp -line $dynamic_pattern [read_text $path]]} {
+    lappend dynamic $path
+  }
+}
+
 # Scripts, in the order they are sourced
 set files {}
 foreach path $closure {
@@ -151,7 +164,7 @@ foreach path $closure {
 # An array is printed sorted by key, so its order of creation does not count.
 set settings {}
 foreach name [lsort [$definitions eval {info globals}]] {
-  if {$name in $baseline_globals || ![dict exists $words $name]} {
+  if {$name in $baseline_globals || (![dict exists $words $name] && ![llength $dynamic])} {
     continue
   }
   if {[$definitions eval [list array exists ::$name]]} {
@@ -176,6 +189,9 @@ proc escape {text} {
 }
 foreach path $files {
   puts "file $path"
+}
+foreach path $dynamic {
+  puts "dynamic $path"
 }
 foreach {name value} $settings {
   puts "setting $name [escape $value]"

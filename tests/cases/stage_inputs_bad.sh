@@ -2,7 +2,8 @@
 # Stage inputs on bad stage scripts
 # Each script below must fail scripts/stage_inputs.tcl and leave no stamp; a
 # pass on any of them is a failure here. A real stage script must pass first,
-# so that a broken tool cannot fail every case for the wrong reason.
+# so that a broken tool cannot fail every case for the wrong reason, and a
+# script that reaches a variable by a computed name must count every setting.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -31,6 +32,16 @@ if ! tclsh scripts/stage_inputs.tcl flow/cts.tcl > $work/good.out 2> $work/good.
   exit 1
 fi
 echo "stage_inputs_bad: flow/cts.tcl lists $(grep -c '^file ' $work/good.out) files and $(grep -c '^setting ' $work/good.out) settings"
+
+# Check that a computed variable name counts every setting
+printf 'source flow/kit.tcl\nsource flow/settings_$::env(LEVEL).tcl\nupvar 1 $name value\n' > $work/dynamic.tcl
+if ! tclsh scripts/stage_inputs.tcl $work/dynamic.tcl > $work/dynamic.out 2> $work/dynamic.err \
+    || ! grep -q '^dynamic ' $work/dynamic.out || ! grep -q '^setting place_density ' $work/dynamic.out; then
+  echo "stage_inputs_bad: dynamic.tcl, which reaches a variable by a computed name, did not count every setting"
+  status=1
+else
+  echo "stage_inputs_bad: dynamic.tcl counts all $(grep -c '^setting ' $work/dynamic.out) settings, as it must"
+fi
 
 # Check each bad script, alone and through a stamp
 for case in missing computed variable unset nested settings; do
