@@ -109,9 +109,7 @@ Open, each with its figure and cause in `signoff/pending` and
 * the rules check: 43 clock segments below M5 in the partition and 52 below
   M6 at the top (`rules_check`), after three attempts (trunk alone, straps
   spread, lower layers blocked but for pin windows);
-* stage stamps that hash only what each stage reads (a settings file or the
-  partition's abstract still reruns its whole level), and the port-buffer
-  rule of the ECO still apart from `flow/port_buffers.tcl`.
+* the port-buffer rule of the ECO still apart from `flow/port_buffers.tcl`.
 
 ## Release 1.0
 
@@ -163,6 +161,7 @@ Python 3. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `signoff run signoff/picrite.toml --only lock,design,bench` | the testbench under the sign-off tool |
 | `scripts/reset_sim.sh` | the four-state reset simulation and the reset edge check |
 | `tests/cases/rules_bad.sh` | the rules check on its clean and bad cases |
+| `tests/cases/stage_inputs_bad.sh` | the stage input search on stage scripts it must refuse |
 | `make views LEVEL=...` | the hand-off views of a level in `build/LEVEL/views/`, with a manifest |
 | `openroad -exit scripts/scan_ports_check.tcl` | the structural proof behind the scan ports' func-mode false paths |
 | `python3 scripts/run_summary.py --log LOG --build BUILD` | a `make signoff` run's summary for its record: stage times, step verdicts, the sign-off command's last lines |
@@ -170,7 +169,10 @@ Python 3. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 
 Make `build/` a link to a folder outside the checkout to keep results
 between clones. Each stage reruns only when the content of its inputs
-changes.
+changes: its script and the scripts it sources, the settings values they
+name and the files those values name (`scripts/stage_inputs.tcl`), so an
+edit to one setting reruns from the first stage that reads it.
+`build/LEVEL/stamps/NAME.inputs` lists what a stage's stamp hashed.
 
 ## Layout of the repository
 
