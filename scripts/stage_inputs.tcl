@@ -11,7 +11,8 @@
 # hashed whole, and only the variables whose names occur as words in the
 # stage's other scripts are printed, comments included, so an edit to a
 # setting that a stage never names leaves its stamp alone. A settings value
-# that names a file, such as the partition's abstract, adds that file.
+# that names a file, such as the partition's abstract, adds that file; one
+# that names no file yet counts by its text alone.
 #
 # Any source line whose path cannot be resolved here is an error, as is a
 # missing file, so a stamp never rests on part of its inputs.
@@ -22,11 +23,13 @@
 # Variables of kit.tcl that stages source by name
 set known_paths {kit_rc kit_tracks}
 
+# Stop with a message
 proc fail {message} {
   puts stderr "stage_inputs: $message"
   exit 1
 }
 
+# Read a whole file
 proc read_text {path} {
   if {![file isfile $path]} {
     fail "no file $path"
@@ -37,6 +40,7 @@ proc read_text {path} {
   return $text
 }
 
+# Tell a settings file by its name
 proc settings_file {path} {
   return [string match settings_*.tcl [file tail $path]]
 }
@@ -47,6 +51,7 @@ set baseline_globals [$definitions eval {info globals}]
 set baseline_procs [$definitions eval {info procs}]
 set evaluated {}
 
+# Evaluate one file once
 proc evaluate {path} {
   global definitions evaluated
   if {$path in $evaluated} {
