@@ -371,6 +371,34 @@ foreach name [dict keys $changed] {
 }
 puts "eco: [dict size $changed] nets to route, wires of $dropped dropped"
 
+# List the signal nets that have pins to join and no wire
+proc open_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend open $net
+    }
+  }
+  return $open
+}
+
+# Give guides to the open nets that the incremental route left without
+# In a trial of the second pass, the incremental global route dropped the wires of 9 of the 84 changed
+# nets and gave them no guides, so the detailed router left them open. A full global route (5 s at the
+# top) gives every net guides and keeps the wires; the guides of the routed nets are cleared below.
+set unguided [lmap net [open_nets $block] {expr {[llength [$net getGuides]] ? [continue] : $net}}]
+if {[llength $unguided]} {
+  puts "eco: [llength $unguided] open nets without guides, global route of every net:\
+    [lmap net [lrange $unguided 0 9] {$net getName}]"
+  global_route -allow_congestion
+  foreach net $unguided {
+    dict set changed [$net getName] 1
+  }
+}
+
 # Route the changed nets
 # The router takes every net that has guides, so the nets that keep their
 # wires lose their guides first. With nothing to route the router is not run,
@@ -420,6 +448,12 @@ if {$top} {
 }
 global_connect
 check_placement -verbose
+
+# Stop on a net that the router left open
+set open [open_nets $block]
+if {[llength $open]} {
+  error "eco: [llength $open] nets left without a wire: [lmap net [lrange $open 0 9] {$net getName}]"
+}
 check_antennas -report_file $build_dir/${stage_name}_antenna.rpt
 
 # Count the router's violations
