@@ -128,9 +128,9 @@ and sign-off runs recorded in ``runs/``.
      - The drop is shared as 0.5% in a partition and 2.5% in the top, the two
        coefficient SRAMs sit apart in the hub with straps over them, and the
        bumps are modelled by their pad footprints.
-     - The ir check of each level in the release run ``clean-8``: the
-       partition drops 0.25% on VDD and 0.27% on VSS, the top 2.02% on VDD
-       and 2.46% on VSS (2.54% on VDD in ``eco-top-2``, before the M8
+     - The ir check of each level in the release runs ``clean-8`` and
+       ``clean-10``, the same in both: the partition drops 0.25% on VDD and
+       0.27% on VSS, the top 2.02% on VDD and 2.46% on VSS (2.54% on VDD in ``eco-top-2``, before the M8
        straps reached the M7 strap along the notch; ``runs/release.rst``).
    * - R10
      - The cell ceilings of 52,000 and 24,000 with the 1.5 ratio pass a
@@ -149,9 +149,9 @@ and sign-off runs recorded in ``runs/``.
        ``signoff/pending`` until met.
      - ``scripts/targets.py`` for utilization (48.11% on the final
        partition database) and ``scripts/flat_timing.tcl`` for insertion
-       and skew through the hierarchy (400.5 ps and 62.9 ps at SS over
+       and skew through the hierarchy (412.8 ps and 73.6 ps at SS over
        10,811 registers), both on the routed databases of the release run
-       ``clean-8``.
+       ``clean-10``.
    * - R12
      - N has C0 to C2.r1 and C1 to C2.r2 (``kw`` = 1). M reads r1 in C2 and
        is held in E by that freeze. If its operand kept the value bypassed

@@ -11,19 +11,22 @@ integrate the top level alone. The partition's views are handed over as well,
 because the top is built and signed off with them and your flat timing needs
 them.
 
-Every figure below comes from four runs: ``eco-cluster-2`` (the partition
-and its sign-off, which the clean run ``clean-4`` reproduced figure for
-figure), ``eco-top-2`` (the top's floorplan, pins and first grid),
-``eco-top-3`` (the top's final clock tree and grid) and ``eco-top-5`` (the
-top routed on the final abstract, its sign-off, which passes, and flat timing
-of both levels). The top's outline, placement and pins are read from the
-floorplan stage, which the top runs share. Each table names its run. Release
-1.0 (commit dc73335) is the clean run ``clean-8``, ``make signoff`` from a
-clean clone and an empty build folder: it rebuilt both levels, passed
-sign-off at both, and reproduced every figure of ``eco-cluster-2`` and
-``eco-top-5`` that sign-off records, and the flat timing table, to the last
-digit, so those figures are also release 1.0's. Its hand-off views are the
-ones to take. Flat timing and the rules check stay open (see "Open items").
+Every figure below comes from five runs: ``eco-cluster-2`` (the partition
+and its sign-off, which the clean runs ``clean-4``, ``clean-8`` and
+``clean-10`` reproduced figure for figure), ``eco-top-2`` (the top's
+floorplan, pins and first grid), ``eco-top-3`` (the top's first clock tree
+on the final grid), ``eco-top-5`` (release 1.0's top) and ``clean-10``.
+The top's outline, placement and pins are read from the floorplan stage,
+which the top runs share. Each table names its run.
+
+Release 1.1 (commit dcaa52c) is the clean run ``clean-10``, ``make
+signoff`` from a clean clone and an empty build folder. It rebuilt both
+levels, passed sign-off at both and met flat timing of both levels in both
+modes. Its partition is release 1.0's to the byte. Its top differs from
+release 1.0's in the partition's timing model, whose setup times are taken
+at 150 ps of input slew (see "Estimates"), and in its ECO, so the top's
+timing and clock figures below are ``clean-10``'s. Its hand-off views are
+the ones to take. The rules check stays open (see "Open items").
 
 Outline and placement
 ---------------------
@@ -153,7 +156,7 @@ the top's floorplan database of ``eco-top-2``. The top's clock rule (double
 spacing for clock nets above the leaf level) uses M6 and M7, and the
 partitions' uses M5 and M6. The rules check of ``eco-cluster-2`` found no
 signal wire on a reserved track in the partition. The top's rules check of
-``eco-top-5`` found no signal wire on a reserved track and 52 clock segments
+``clean-10`` found no signal wire on a reserved track and 78 clock segments
 below M6, which ``signoff/pending`` lists.
 
 Pins
@@ -174,7 +177,8 @@ South of the notch  M5     211   x 216.768 to 328.320               stall, flags
 The floorplan stage places the pins. The spans above come from the floorplan
 database of ``eco-top-2``, and the pin tables at the end of this guide, which
 give every pin with its coordinates, were written from the final database of
-the release run ``clean-8``; the two agree pin for pin.
+the release run ``clean-8`` and equal those written from ``clean-10``'s; the
+floorplan and the tables agree pin for pin.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -281,15 +285,16 @@ Balance the registers of yours that exchange data with the block to these
 arrivals after the clock pin:
 
 ===== ================ ================ ================ =====================================
-Clock SS               TT               FF               Registers
+Clock SS               TT               FF               Port registers
 ===== ================ ================ ================ =====================================
-clk   367.6 ps         278.9 ps         228.2 ps         1,029 port registers within 33.0 ps
-                                                         of the mean at SS
-pclk  107.2 ps         79.4 ps          63.5 ps          74 port registers within 6.9 ps of
-                                                         the mean at SS
+clk   380.9 ps         290.3 ps         238.7 ps         within 32.3 ps of the mean at SS
+pclk  116.5 ps         86.4 ps          69.2 ps
 ===== ================ ================ ================ =====================================
 
-Source: sign-off of the top, ``eco-top-5``.
+Source: sign-off of the top, ``clean-10``. In release 1.0 (``eco-top-5``)
+the ``clk`` arrivals were 367.6, 278.9 and 228.2 ps and the ``pclk``
+arrivals 107.2, 79.4 and 63.5 ps, so rebalance your registers if you built
+against that release.
 
 Through the hierarchy, ``clk`` runs on the top's trunk to the four partition
 clock pins and then on each partition's own tree:
@@ -309,12 +314,14 @@ Over all ``clk`` registers of the block, flat timing of both levels reads:
 ========= ================ ================ ================ =========================
 Corner    Insertion        Mean             Skew             Budget
 ========= ================ ================ ================ =========================
-SS        400.5 ps         363.4 ps         62.9 ps          595 ps insertion, 100 ps
+SS        412.8 ps         366.6 ps         73.6 ps          595 ps insertion, 100 ps
                                                              skew
-FF        252.8 ps         231.3 ps         47.4 ps
+FF        262.7 ps         234.1 ps         47.1 ps
 ========= ================ ================ ================ =========================
 
-Source: flat timing (``scripts/flat_timing.tcl``) on ``eco-top-5``.
+Source: flat timing (``scripts/flat_timing.tcl``) on ``clean-10``. The
+trunk row of the table above is from ``eco-top-3`` and was not measured
+again.
 
 Resets
 ------
@@ -371,15 +378,15 @@ fails when the two differ.
 ================================================ ================= =====================
 Figure                                           Value             Run
 ================================================ ================= =====================
-Power on the workload at SS (estimate)           70.51 mW          ``eco-top-5``
-Current per rail, average (estimate)             112 mA            ``eco-top-5``
+Power on the workload at SS (estimate)           70.57 mW          ``clean-10``
+Current per rail, average (estimate)             112 mA            ``clean-10``
 Power of one partition at SS (estimate)          12.88 mW          ``eco-cluster-2``
 Static drop budget, partition                    0.5% (3.15 mV)
 Static drop budget, top                          2.5% (15.75 mV)
 Static drop, partition                           0.25% VDD         ``eco-cluster-2``
                                                  (1.59 mV), 0.27%
                                                  VSS (1.71 mV)
-Static drop, top with the partitions' current    2.02% VDD         ``eco-top-5``
+Static drop, top with the partitions' current    2.02% VDD         ``clean-10``
                                                  (12.7 mV), 2.46%
                                                  VSS (15.5 mV)
 ================================================ ================= =====================
@@ -491,13 +498,13 @@ the outputs without an arc in each model. With 4 threads each goal takes about
 
 The views of each level are written from the database that its sign-off reads
 (the lock check, which compares the project with its locked limits, is not
-applicable in the clean clone of ``clean-8`` and is not counted):
+applicable in the clean clone of ``clean-10`` and is not counted):
 
 ========= ================================== ================ ================ =================
 Level     Sign-off                           Setup, func, SS  Hold, FF         Run
 ========= ================================== ================ ================ =================
-partition ``SIGNOFF PASS``, 27 checks passed +11.1 ps         +5.6 ps          ``clean-8``
-top       ``SIGNOFF PASS``, 28 checks passed +31.8 ps         +3.1 ps          ``clean-8``
+partition ``SIGNOFF PASS``, 27 checks passed +11.1 ps         +5.6 ps          ``clean-10``
+top       ``SIGNOFF PASS``, 28 checks passed +1.6 ps          +5.4 ps          ``clean-10``
 ========= ================================== ================ ================ =================
 
 Manufacturability rules
@@ -538,15 +545,15 @@ estimates:
   abstract and timing model. Flat timing of both routed netlists checks the
   same paths without the models.
 * The partition's timing model in particular. Each data input has one setup
-  time and one hold time, written at no input slew, while the top drives
-  many partition inputs at over 150 ps (up to 387 ps in ``eco-top-2``). A
-  path into a partition input can therefore pass in the top's sign-off and
-  miss in flat timing: in ``clean-8`` the top's sign-off read +31.8 ps of
-  setup and flat timing -25.0 ps. Judge paths into the partitions by flat
-  timing. The Picrite-RF run record "Release run", sections "Trial: a model
-  with an input slew limit" and "``clean-9``", describes two trials of a
-  model whose setup times are taken at a 150 ps input slew limit; neither is
-  in release 1.0.
+  time, taken at 150 ps of input slew, and one hold time, taken at none, and
+  carries 150 ps as its ``max_transition``, so drive every partition input
+  within that limit; in ``clean-10`` the worst was 87.5 ps at TT. Flat
+  timing of both routed netlists reads the paths into the partitions with
+  more room than the model: in ``clean-10`` the top's sign-off read +1.6 ps
+  of setup on ``bundle_valid`` into ``u_cluster2`` and flat timing +13.6 ps
+  at its worst path. Release 1.0's model took its setup times at no input
+  slew, and there the top's sign-off read +31.8 ps where flat timing read
+  -25.0 ps. Judge paths into the partitions by flat timing.
 
 Open items
 ----------

@@ -269,3 +269,23 @@ The record of each run is the file named in the first column.
      - 0
      - 0 at both levels
      - flat hold -7.3 at FF on 3 top input registers; rules check 95 clock segments below M6 at the top; reverted on ``main`` (8ed3e60)
+   * - ``eco-pass2`` (``release.rst``)
+     - dcaa52c
+     - picrite
+     - trial: the second ECO pass alone on a copy of ``clean-9``'s build, from sign-off's extraction of its final database, with the 10 ps port hold margin; the first try (0efb709) left 9 nets open, the second (dcaa52c) routed every net; sign-off passed every check but ``record`` (no figures recorded), flat timing passed
+     - top +1.6 (sign-off); flat +13.6
+     - 0
+     - top +5.4 (FF, sign-off); flat +4.5
+     - 0
+     - 0 after the pass
+     - 42 cells added in the pass
+   * - ``clean-10`` (``release.rst``), release 1.1
+     - dcaa52c
+     - both
+     - ``make signoff`` from a clean clone and an empty build folder: SIGNOFF PASS at both levels (27 and 28 checks, lock not applicable outside the project's folder); 18 of the project's 20 steps pass, flat timing among them; the rules check fails at both levels
+     - partition +11.1, top +1.6 (sign-off); flat +13.6
+     - 0
+     - partition +5.6, top +5.4 (FF, sign-off); flat +4.5
+     - 0
+     - 0 at both levels; rules check 43 (partition) and 78 (top) clock segments below the trunk layers
+     - partition equal to ``clean-8``'s byte for byte; top 2,284.3 um2 of cells, 328,004 um of wire

@@ -5,19 +5,19 @@ picrite,bench_macs_per_cycle,8
 picrite,bench_ops_per_cycle,12
 picrite,bench_remote_read_cycles,7
 picrite,bench_remote_write_cycles,3
-picrite,cell_area_um2,2246.59
+picrite,cell_area_um2,2284.29
 picrite,core_area_um2,71649.9
 picrite,die_area_um2,72874.8
 picrite,excepted_endpoints,852
 picrite,exceptions,12
-picrite,hold_slack_ns,0.003148
+picrite,hold_slack_ns,0.005422
 picrite,max_delays_ns,1.1625
 picrite,period_ns,1.1625
-picrite,power_mw,70.5084
-picrite,setup_slack_ns,0.031829
+picrite,power_mw,70.5706
+picrite,setup_slack_ns,0.001558
 picrite,synth_cells,9708
 picrite,timed_endpoints,14255
-picrite,wire_length_um,324631
+picrite,wire_length_um,328004
 picrite_cluster,bench_cycles,2000
 picrite_cluster,bench_dma_withheld_advances,42
 picrite_cluster,bench_macs_per_cycle,8
