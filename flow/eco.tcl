@@ -4,6 +4,7 @@ source flow/kit.tcl
 source flow/settings_$::env(LEVEL).tcl
 source flow/rules.tcl
 source flow/hold_mend.tcl
+source flow/port_buffers.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 
@@ -12,10 +13,11 @@ set_thread_count $::env(NUM_THREADS)
 # ECO=1). The stage routes again the nets of the router's remaining
 # violations and, given ECO_PARASITICS, repairs timing first.
 # A second pass (ECO_PASS=2, make final ECO=2) repairs 5_eco.odb again from sign-off's extraction of
-# the first pass's routed result, into 5_eco2.odb. A net that a repair splits keeps its extracted
-# parasitics whole in the timer, so the loads left on it read slower than they route: in clean-9 a
-# hold buffer on a sibling load took bundle_lsu[47]'s net from 9.0 to 5.8 fF, and a path that the
-# first pass read at +4.9 ps of hold reached sign-off at -3.1 ps.
+# the first pass's routed result, into 5_eco2.odb. The first pass judges every net on the extraction
+# from before its own route, which changes the wires around the nets it touches: in clean-9 the port
+# net of bundle_lsu[47] kept its wire and pins but was extracted at 5.8 fF after the route against
+# 9.0 fF before, and a path that the first pass left at +4.9 ps of hold or more reached sign-off at
+# -3.1 ps.
 # The top reads its partition's and SRAMs' views with the kit's, and frees the scan ports for hold
 # repair, as its own stages do, so that shift-mode hold is repaired too.
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
@@ -180,34 +182,7 @@ if {$repair} {
 
   if {$top} {
     # Buffer the ports that still meet logic
-    # The place stage passes an input that reaches only registers, and sign-off counts a register's
-    # asynchronous reset pin as logic (rst_n and presetn into their synchronizers); nor does it buffer
-    # an output driven by a gate (dma_rsp_error). Sign-off reads the layout flat, so an output driven
-    # straight from a partition's pin meets logic too (scan_out[8], [10] and [11] in eco-top-4, where
-    # the repair had put no buffer on the net).
-    set ported {}
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      set logic 0
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
-          set logic [expr {$logic || ([$master isSequential] && [string match -nocase *SET* $pin])}]
-        } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
-          set register [expr {[$master isSequential] && ![$master isBlock]}]
-          set logic [expr {$logic || !($register || [string match BUF* [$master getName]])}]
-        }
-      }
-      if {$logic} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
-          -buffer_name eco_port_[string map {[ _ ] _} [$bterm getName]]
-        lappend ported [$bterm getName]
-      }
-    }
+    set ported [buffer_ports_meeting_logic $block BUFx2_ASAP7_75t_L eco_port_]
     puts "eco: [llength $ported] ports buffered: $ported"
 
     # Size up the slow clock leaves
