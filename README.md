@@ -12,17 +12,15 @@ hardened once and placed four times in the top level `picrite`.
 
 ![Routed top level: four partitions, the hub with its two coefficient SRAMs, and the top cells in the channels and the strip under the notch](doc/images/picrite_routed.png)
 
-Release 1.0 is commit dc73335. One `make signoff NUM_THREADS=8` from a
-clean clone of that commit with an empty build folder (run `clean-8`,
+Release 1.1 is commit dcaa52c. One `make signoff NUM_THREADS=8` from a
+clean clone of that commit with an empty build folder (run `clean-10`,
 `runs/release.rst`) built both levels to GDS with their hand-off views and
 ended `SIGNOFF PASS picrite_cluster: 27 passed` and `SIGNOFF PASS picrite:
 28 passed` (the lock check is not applicable outside the project's own
-folder), with 15 of the project's 18 steps passing. It reproduced the
-partition of `clean-4` and the top of `eco-top-5` figure for figure. The
-design is not signed off as a whole: two of the project's own checks stay
-open, flat timing (-25.0 ps of func setup at SS on 2 paths into partition
-inputs) and the rules check (clock segments below the trunk layers at both
-levels), each after the attempts listed in `signoff/pending`.
+folder), with 18 of the project's 20 steps passing, flat timing among them.
+The design is not signed off as a whole: the rules check stays open at both
+levels (clock segments below the trunk layers), after the three attempts
+listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -35,7 +33,7 @@ derives both.
 
 ## Targets and results
 
-Every figure is from the release run `clean-8` (commit dc73335, clean
+Every figure is from the release run `clean-10` (commit dcaa52c, clean
 clone and empty build folder, 8 threads): the sign-off of each level, flat
 timing, `scripts/targets.py`, the rules check and the scan shift simulation
 of that run. The SRAM timing rests on the kit's typical-only views, so every
@@ -43,27 +41,28 @@ slack figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +11.1 ps in sign-off; top: +31.8 ps in sign-off; flat: -25.0 ps at SS on 2 func paths into partition inputs (open), where the partition model reads no input slew | `clean-8` |
-| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +5.6 ps in sign-off; top: +3.1 ps at FF in sign-off; flat: +4.6 ps at FF | `clean-8` |
-| Throughput | 12 operations, 8 MACs per cycle | 12, 8 | bench `+test=workload` in sign-off, `clean-8` |
-| Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency` in sign-off, `clean-8` |
+| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +11.1 ps in sign-off; top: +1.6 ps in sign-off, where the partition model takes each input's setup time at 150 ps of slew; flat: +13.6 ps | `clean-10` |
+| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +5.6 ps in sign-off; top: +5.4 ps at FF in sign-off; flat: +4.5 ps at FF | `clean-10` |
+| Throughput | 12 operations, 8 MACs per cycle | 12, 8 | bench `+test=workload` in sign-off, `clean-10` |
+| Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency` in sign-off, `clean-10` |
 | Remote read latency | at most 8 cycles | 7 cycles | same |
-| Partition size | about 26,000 cells (ceiling 52,000) | 26,423 synthesized, 27,097 placed | `clean-8` |
-| Partition outline | at most 8,800 um2 | 8,595 um2 | `clean-8` |
-| Partition utilization | 48% | 48.11% at the final database | `scripts/targets.py` in `clean-8` |
-| Input registers | within 10 um of their pin | 471 of 471, worst 8.78 um | `scripts/targets.py` in `clean-8` |
-| Top outline | 1.5:1, notch 35% x 40%, at most 75,000 um2 | 330.624 x 220.416 um, 72,875 um2 | `clean-8` |
-| Plain top channels | at most 12 um | 11.568 um (C0 to C2), 11.904 um (C2 to C3) measured; 11.962 um between C3 and the notch by the floorplan's arithmetic (`doc/plan.rst`) | `scripts/targets.py` in `clean-8` |
-| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 40.9 ps and 240.1 ps at SS (budget 50 and 260 ps); flat: 10,811 registers, insertion 337.7 to 400.5 ps, skew 62.9 ps at SS | `clean-8` |
-| Clock slew | 60 ps at TT | partition 24.6 ps; top 34.7 ps | `clean-8` |
-| Routing | no violation | partition: 0, routing, DRC and LVS pass; top: 0 after the detailed route and after the ECO, routing, DRC and LVS pass | `clean-8` |
-| SLVT share | at most 25% | 0.67% of the partition, 0.10% of the top's own cells, 0.60% of the block (124,014 cells) | `scripts/targets.py` in `clean-8` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.25% VDD, 0.27% VSS (1.71 mV); top 2.02% on VDD (12.7 mV) and 2.46% on VSS (15.5 mV) | `clean-8` |
-| Power (workload) | none set | partition 12.88 mW at SS, SRAMs at the specification's estimate; top 70.51 mW with the partitions and SRAMs (estimate) | `clean-8` |
-| Rules check | clean at both levels | partition: 43 clock segments below M5 (open); top: 52 below M6 (open); no unpadded cell and no wire on a reserved track at either level | `clean-8` (`scripts/rules_check.tcl`) |
-| Scan shift | every chain | partition: 4 chains pass; top: all 20 chains pass, on the routed netlists | `clean-8` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off of the top, `clean-8` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off of the top, `clean-8` |
+| Partition size | about 26,000 cells (ceiling 52,000) | 26,423 synthesized, 27,097 placed | `clean-10` |
+| Partition outline | at most 8,800 um2 | 8,595 um2 | `clean-10` |
+| Partition utilization | 48% | 48.11% at the final database | `scripts/targets.py` in `clean-10` |
+| Input registers | within 10 um of their pin | 471 of 471, worst 8.78 um | `scripts/targets.py` in `clean-10` |
+| Top outline | 1.5:1, notch 35% x 40%, at most 75,000 um2 | 330.624 x 220.416 um, 72,875 um2 | `clean-10` |
+| Plain top channels | at most 12 um | 11.568 um (C0 to C2), 11.904 um (C2 to C3) measured; 11.962 um between C3 and the notch by the floorplan's arithmetic (`doc/plan.rst`) | `scripts/targets.py` in `clean-10` |
+| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 40.9 ps and 240.1 ps at SS (budget 50 and 260 ps); flat: 10,811 registers, insertion 339.2 to 412.8 ps, skew 73.6 ps at SS | `clean-10` |
+| Clock slew | 60 ps at TT | partition 24.6 ps; top 36.2 ps | `clean-10` |
+| Partition input slew | 150 ps, the limit in the partition's timing model | worst 87.5 ps at TT | `clean-10` |
+| Routing | no violation | partition: 0, routing, DRC and LVS pass; top: 0 after the detailed route and after each ECO pass, routing, DRC and LVS pass | `clean-10` |
+| SLVT share | at most 25% | 0.67% of the partition, 0.24% of the top's own cells, 0.61% of the block (125,400 cells) | `scripts/targets.py` in `clean-10` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.25% VDD, 0.27% VSS (1.71 mV); top 2.02% on VDD (12.7 mV) and 2.46% on VSS (15.5 mV) | `clean-10` |
+| Power (workload) | none set | partition 12.88 mW at SS, SRAMs at the specification's estimate; top 70.57 mW with the partitions and SRAMs (estimate) | `clean-10` |
+| Rules check | clean at both levels | partition: 43 clock segments below M5 (open); top: 78 below M6 (open); no unpadded cell and no wire on a reserved track at either level | `clean-10` (`scripts/rules_check.tcl`) |
+| Scan shift | every chain | partition: 4 chains pass; top: all 20 chains pass, on the routed netlists | `clean-10` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off of the top, `clean-10` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off of the top, `clean-10` |
 
 ## Status
 
@@ -88,34 +87,33 @@ Closed:
   ECO buffers outputs driven straight from a partition pin;
 * `make signoff` from a clean clone and an empty build folder, which runs
   the partition's checks beside the top's build: both levels sign off in
-  the release run `clean-8`;
+  the release run `clean-10`;
+* flat timing through the hierarchy in both modes at SS and FF (`make
+  flat`): +13.6 ps of setup at SS and +4.5 ps of hold at FF in `clean-10`.
+  The partition's timing model takes each data input's setup time at 150 ps
+  of input slew and gives every data input that limit, which the top's own
+  stages hold to 100 ps, and the top's ECO runs a second pass from sign-off's
+  extraction of the first pass's routed result, with a 10 ps hold margin at
+  the registers that the input ports reach (`runs/release.rst`);
+* stage stamps that hash only what each stage reads (its scripts and the
+  settings values they name, `scripts/stage_inputs.tcl`), and every
+  port-buffer rule in `flow/port_buffers.tcl`;
 * scan shift through every chain, and the project's own checks, each seen to
   fail on a bad input.
 
 Open, each with its figure and cause in `signoff/pending` and
 `runs/release.rst`:
 
-* flat timing: -25.0 ps of func setup at SS on 2 paths into partition
-  inputs in `clean-8`, where the top's sign-off reads +31.8 ps, since the
-  partition's timing model takes its setup times at no input slew while the
-  top drives 611 of its 1,548 data inputs at over 120 ps (`flat_timing`).
-  Two trials with setup times taken at a 150 ps input slew limit met flat
-  setup and missed sign-off: `model-slew-1` on 4 inputs over the limit and
-  the clock slew, and the clean run `clean-9` (commit 47c2288, the top's own
-  stages held to 100 ps; flat setup +13.6 ps) on hold at FF at top input
-  registers, -3.1 ps in sign-off and -7.3 ps in flat timing
-  (`runs/release.rst`). The change is reverted, so release 1.0 keeps the
-  model at no slew;
-* the rules check: 43 clock segments below M5 in the partition and 52 below
-  M6 at the top (`rules_check`), after three attempts (trunk alone, straps
-  spread, lower layers blocked but for pin windows);
-* the port-buffer rule of the ECO still apart from `flow/port_buffers.tcl`.
+* the rules check: 43 clock segments below M5 in the partition and 78 below
+  M6 at the top in `clean-10` (52 in `clean-8`), after three attempts (trunk
+  alone, straps spread, lower layers blocked but for pin windows)
+  (`rules_check`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit dc73335, the commit of the run `clean-8`: `make
+Release 1.1 is commit dcaa52c, the commit of the run `clean-10`: `make
 signoff NUM_THREADS=8` in a fresh clone with `build/` linked to an empty
-folder, from 13:14 to 16:40 UTC, recorded in `runs/release.rst` with each
+folder, from 19:20 to 22:10 UTC, recorded in `runs/release.rst` with each
 stage's wall time, each step's verdict and the last lines of the sign-off
 command at each level:
 
@@ -123,8 +121,8 @@ command at each level:
   applicable: lock, frozen, antenna, rebuilt, levels, faults, record`;
 * `picrite`: `SIGNOFF PASS picrite: 28 passed; not applicable: lock,
   frozen, antenna, rebuilt, faults, record`;
-* the project's steps: 15 passed, 3 failed (the rules check at each level
-  and flat timing, the open items above).
+* the project's steps: 18 passed, 2 failed (the rules check at each level,
+  the open item above).
 
 With both levels at `SIGNOFF PASS`, the release bars were applied to the
 same build (`signoff run signoff/NAME.toml --release -j 4`):
@@ -132,17 +130,21 @@ same build (`signoff run signoff/NAME.toml --release -j 4`):
 applicable: lock, frozen, antenna, rebuilt, levels, faults` and `picrite`
 ended `SIGNOFF PASS picrite: 29 passed; not applicable: lock, frozen,
 antenna, rebuilt, faults`, each with its recorded figures equal to
-`runs/signoff.csv`.
+`runs/signoff.csv` (20 and 21 items).
 
 The remote write and read latencies, 3 and 7 cycles against 5 and 8, come
 from the bench's latency run (`+test=latency`) and the throughput, 12
 operations and 8 MACs per cycle, from its workload run (`+test=workload`),
-both inside the sign-off of each level in `clean-8`.
+both inside the sign-off of each level in `clean-10`.
 
-Commits after dc73335 change only the records, documents and pictures,
-`scripts/run_summary.py` (which writes a run's summary for its record), and
-the trial commit 47c2288 of `clean-9` with its revert, so the flow at the
-head is the flow of release 1.0.
+Release 1.1 differs from release 1.0 (commit dc73335, run `clean-8`) in the
+partition's timing model and the top's ECO; the partition is the same to
+the byte. Release 1.0 passed sign-off at both levels and missed flat timing
+by 25.0 ps of setup. Commits after dcaa52c change the records, documents
+and pictures, and move the ECO's port-buffer rule into
+`flow/port_buffers.tcl` (78126da); with that move both of the top's ECO
+passes, run again on a copy of `clean-10`'s build, wrote databases equal to
+`clean-10`'s byte for byte (`runs/release.rst`).
 
 ## Use
 
@@ -155,9 +157,9 @@ Python 3. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make ci` | the test command: function checks with coverage and mutants, the partition through placement and scan stitching, early sign-off of both levels, floorplan, reset, rules and target checks with their failing cases |
 | `make final views LEVEL=picrite_cluster` | the partition to GDS with its ECO stage, and its hand-off views, in `build/picrite_cluster/`; with `build/picrite_cluster/eco_rc/` holding sign-off's SS and FF extraction, the ECO repairs hold and slew from it |
 | `make rules LEVEL=...` | the rules check of a routed level |
-| `make abstract final LEVEL=picrite PARTITION_DB=build/picrite_cluster/6_final.odb` | the top to GDS on the routed partition's abstract, with its ECO stage as at the partition (`build/picrite/eco_rc/`) |
+| `make abstract final LEVEL=picrite PARTITION_DB=build/picrite_cluster/6_final.odb` | the top to GDS on the routed partition's abstract, with two ECO passes: the first repairs from sign-off's extraction of the routed top in `build/picrite/eco_rc/`, the second from its extraction of the first pass's result in `build/picrite/eco_rc2/` (`make final ECO=1` stops after the first) |
 | `make flat LEVEL=picrite` | flat timing through the hierarchy, both modes at SS and FF, with insertion and skew over every register |
-| `make signoff` | both levels from a clean checkout to GDS with their hand-off views, the sign-off command on each (the partition's beside the top's build), the rules check, flat timing, scan shift, reset and target checks (about four hours at 8 threads) |
+| `make signoff` | both levels from a clean checkout to GDS with their hand-off views, the sign-off command on each (the partition's beside the top's build), the rules check, flat timing, scan shift, reset and target checks (about three hours at 8 threads) |
 | `signoff run signoff/picrite.toml --only lock,design,bench` | the testbench under the sign-off tool |
 | `scripts/reset_sim.sh` | the four-state reset simulation and the reset edge check |
 | `tests/cases/rules_bad.sh` | the rules check on its clean and bad cases |
