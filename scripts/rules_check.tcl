@@ -7,7 +7,8 @@
 # pin access, not as trunk. The router needs such pieces to climb from the M1
 # and M4 pins to the trunk layers.
 set pin_access_um 1.0
-set listed_lines 20
+# RULES_LISTED lines of each section are printed (default 20)
+set listed_lines [expr {[info exists ::env(RULES_LISTED)] && $::env(RULES_LISTED) ne "" ? $::env(RULES_LISTED) : 20}]
 
 proc say {text} {
   puts "rules_check: $text"
