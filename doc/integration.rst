@@ -490,8 +490,9 @@ The partition's abstract and timing models are the ones the top is built and
 signed off with. In the partition's models each data input's setup time is
 taken at 150 ps of input slew and its hold time at none, and each data input
 carries 150 ps as its ``max_transition`` (see "Estimates"). The partition goal copies them from the top's abstract
-folder, and stops if they are older than the partition's database or differ
-from a LEF written from it. Each timing model is written with ``scan_en`` free,
+folder, and stops if the abstract's stamps do not record the partition's
+database by its content or if its LEF differs from one written from that
+database. Each timing model is written with ``scan_en`` free,
 so it carries the scan arcs as well as the functional ones. In the partition's
 models of ``eco-cluster-2`` each ``scan_out`` has an arc from ``clk`` and an
 arc from ``scan_en``, and no output is left without an arc. The manifest names

@@ -41,28 +41,38 @@ ABSTRACT_DIR := $(BUILD)/abstract
 # and sign-off and the hand-off views the others.
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/picrite_cluster.lef \
 	$(foreach corner,ss tt ff,$(ABSTRACT_DIR)/picrite_cluster_$(corner).lib $(ABSTRACT_DIR)/flow_picrite_cluster_$(corner).lib)
+ABSTRACT_INSERTIONS := $(foreach corner,ss tt ff,$(ABSTRACT_DIR)/picrite_cluster_$(corner)_insertion.txt)
 ABSTRACT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF, \
 	$(KIT_DIR)/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
 	$(KIT_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
 	$(KIT_DIR)/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
 	$(KIT_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib))
-ABSTRACT_INPUTS := $(PARTITION_DB) flow/top_abstract.tcl flow/abstract_edges.tcl constraints/picrite_cluster.sdc \
-	flow/kit.tcl flow/settings_picrite_cluster.tcl $(ABSTRACT_LIBS)
+ABSTRACT_STAMPS := $(foreach corner,ss tt ff,$(STAMPS)/abstract_$(corner))
 ABSTRACT_RUN = ABSTRACT_SOURCE=$(PARTITION_DB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	SDC_FILE=constraints/picrite_cluster.sdc LEVEL=picrite_cluster
 
 .PHONY: abstract
 
-abstract: $(ABSTRACT_VIEWS)
+abstract: $(ABSTRACT_VIEWS) $(ABSTRACT_INSERTIONS)
 
-$(ABSTRACT_DIR)/picrite_cluster.lef $(ABSTRACT_DIR)/picrite_cluster_ss.lib $(ABSTRACT_DIR)/flow_picrite_cluster_ss.lib &: $(ABSTRACT_INPUTS)
+# Stamp each corner's session
+# The stamp hashes the partition's database, the SDC and what flow/top_abstract.tcl reads, found in the
+# session's own environment, so a new date alone on any of them leaves the views alone.
+$(ABSTRACT_STAMPS): $(STAMPS)/abstract_%: $(PARTITION_DB) $(ABSTRACT_LIBS) FORCE
+	@$(ABSTRACT_RUN) scripts/stamp.sh $@ "$(NUM_THREADS) $(KIT) $(ABSTRACT_RUN) ABSTRACT_CORNER=$*" \
+		--stage flow/top_abstract.tcl $(PARTITION_DB) constraints/picrite_cluster.sdc
+
+$(ABSTRACT_DIR)/picrite_cluster.lef $(ABSTRACT_DIR)/picrite_cluster_ss.lib $(ABSTRACT_DIR)/flow_picrite_cluster_ss.lib \
+		$(ABSTRACT_DIR)/picrite_cluster_ss_insertion.txt &: $(STAMPS)/abstract_ss
 	$(call run_stage,0_abstract_ss,$(ABSTRACT_RUN) ABSTRACT_CORNER=ss $(OPENROAD) flow/top_abstract.tcl)
 
-$(ABSTRACT_DIR)/picrite_cluster_%.lib $(ABSTRACT_DIR)/flow_picrite_cluster_%.lib: $(ABSTRACT_INPUTS)
+$(ABSTRACT_DIR)/picrite_cluster_%.lib $(ABSTRACT_DIR)/flow_picrite_cluster_%.lib \
+		$(ABSTRACT_DIR)/picrite_cluster_%_insertion.txt: $(STAMPS)/abstract_%
 	$(call run_stage,0_abstract_$*,$(ABSTRACT_RUN) ABSTRACT_CORNER=$* $(OPENROAD) flow/top_abstract.tcl)
 
-# Synthesis reads the SS view as a black box, and the floorplan the LEF and the pin order.
-picrite_INPUTS := $(ABSTRACT_VIEWS) flow/top_views.tcl flow/picrite.pins
+# Synthesis reads the SS view as a black box, and the floorplan the LEF and the pin order; the clock
+# insertions, which the clock tree reads, are made with them.
+picrite_INPUTS := $(ABSTRACT_VIEWS) $(ABSTRACT_INSERTIONS) flow/top_views.tcl flow/picrite.pins
 $(STAMPS)/synth $(STAMPS)/floorplan: $(picrite_INPUTS)
 
 # Back end of the top

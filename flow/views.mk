@@ -56,18 +56,26 @@ $(VIEW_SDCS): $(VIEW_DIR)/$(LEVEL)_%.sdc: $(VIEW_STAMP) $(KIT_LIBS)
 ifeq ($(LEVEL),picrite_cluster)
 
 # Partition abstract and timing models
-# They are the top's, taken from its abstract folder only when each is newer than the database, each
-# corner's log names the database, and a LEF written here from the database equals the abstract's. An
-# abstract that is missing or older than the database is first written by the top's own rule, as the
-# top's build would do next. One that is newer is never written again here, even when its constraints
-# have changed since, because the top was built and signed off with it.
+# They are the top's, taken from its abstract folder only when each corner's stamp there records this
+# level's database by its content and the corner's views are no older than that stamp, each corner's
+# log names the database, and a LEF written here from the database equals the abstract's. An abstract
+# written from another database, or not at all, is first written by the top's own rule, as the top's
+# build would do next. One written from this database is never written again here, even when its
+# constraints have changed since, because the top was built and signed off with it.
 VIEW_LEF_SOURCE := $(VIEW_ABSTRACT_DIR)/picrite_cluster.lef, written from $(BUILD)/6_final.odb
 VIEW_LIB_SOURCE := $(VIEW_ABSTRACT_DIR), written from $(BUILD)/6_final.odb
+VIEW_ABSTRACT_STAMPS := build/picrite/stamps
+
+# Check that one corner of the abstract was written from this database: $(call view_abstract_current,CORNER)
+view_abstract_current = stamp=$(VIEW_ABSTRACT_STAMPS)/abstract_$(1); \
+	grep -qxF "$$(sha256sum $(BUILD)/6_final.odb)" $$stamp.inputs 2> /dev/null \
+	&& [[ -f $$stamp && ! $(VIEW_ABSTRACT_DIR)/picrite_cluster_$(1).lib -ot $$stamp ]] \
+	&& [[ $(1) != ss || ! $(VIEW_ABSTRACT_DIR)/picrite_cluster.lef -ot $$stamp ]]
 
 $(VIEW_LEF) $(VIEW_LIBS) &: $(VIEW_STAMP)
-	@for view in $(VIEW_ABSTRACT); do \
-		if [[ ! $$view -nt $(BUILD)/6_final.odb ]]; then \
-			echo "views: $$view is missing or older than $(BUILD)/6_final.odb, so the top's rule writes the abstract"; \
+	@for corner in $(VIEW_CORNERS); do \
+		if ! ( $(call view_abstract_current,$$corner) ); then \
+			echo "views: the abstract at $$corner was not written from $(BUILD)/6_final.odb, so the top's rule writes it"; \
 			$(MAKE) abstract LEVEL=picrite BUILD=build/picrite PARTITION_DB=$(BUILD)/6_final.odb; \
 			break; \
 		fi; \
@@ -75,10 +83,10 @@ $(VIEW_LEF) $(VIEW_LIBS) &: $(VIEW_STAMP)
 	$(call view_session,lef_check,VIEW=lef VIEW_DIR=$(VIEW_DIR)/check)
 	@for view in $(VIEW_ABSTRACT); do \
 		if [[ ! -f $$view ]]; then echo "views: no $$view; run $(VIEW_ABSTRACT_REBUILD)"; exit 1; fi; \
-		if [[ ! $$view -nt $(BUILD)/6_final.odb ]]; then \
-			echo "views: $$view is older than $(BUILD)/6_final.odb; run $(VIEW_ABSTRACT_REBUILD)"; exit 1; fi; \
 	done
 	@for corner in $(VIEW_CORNERS); do \
+		if ! ( $(call view_abstract_current,$$corner) ); then \
+			echo "views: the abstract at $$corner was not written from $(BUILD)/6_final.odb; run $(VIEW_ABSTRACT_REBUILD)"; exit 1; fi; \
 		log=build/picrite/0_abstract_$$corner.log; \
 		if ! grep -q "^abstract: \(.*/\)\?$(BUILD)/6_final.odb at $$corner," $$log; then \
 			echo "views: $$log does not name $(BUILD)/6_final.odb as its source"; exit 1; fi; \

@@ -35,6 +35,7 @@ step log_check_case tests/cases/stage_log_bad.sh
 step targets_case tests/cases/targets_bad.sh
 step rules_case tests/cases/rules_bad.sh
 step stage_inputs_case tests/cases/stage_inputs_bad.sh
+step stamps_case tests/cases/stamps_bad.sh
 
 echo "ci: $passed passed, $failed failed"
 ((failed == 0))

@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# Stage stamps on touched and changed inputs
+# Each stage below runs through make in a scratch build, with stand-ins for the tools that record their
+# calls. It must run again when the content of an input changes, and not when only its date does. A
+# rule that goes by dates must fail the same check first, so that a broken check cannot pass them all.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+work=build/checks/stamps
+rm -rf $work
+mkdir -p $work/bin $work/kit
+calls=$PWD/$work/calls.txt
+: > $calls
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+
+# Write the stand-in tools
+for tool in openroad yosys; do
+  printf '#!/bin/bash\necho "%s $* TMPDIR=${TMPDIR:-}" >> %s\n' $tool $calls > $work/bin/$tool
+  chmod +x $work/bin/$tool
+done
+
+# Stand in for the unzipped kit Liberty
+# Each file is newer than the kit's archive, so make leaves it alone.
+archives=("$kit"/lib/NLDM/*.lib.gz)
+if [[ ! -f ${archives[0]} ]]; then
+  echo "stamps_bad: no kit Liberty in $kit/lib/NLDM"
+  exit 1
+fi
+for archive in "${archives[@]}"; do
+  : > $work/kit/$(basename "$archive" .gz)
+done
+
+# Run make with the stand-ins and print how many tool calls it made: runs ARGUMENT...
+runs() {
+  local before
+  before=$(wc -l < $calls)
+  if ! PATH=$PWD/$work/bin:$PATH make --no-print-directory KIT_DIR=$work/kit NUM_THREADS=1 "$@" \
+      >> $work/make.log 2>&1; then
+    echo "make $* failed" >&2
+    tail -5 $work/make.log >&2
+    echo failed
+    return
+  fi
+  echo $(( $(wc -l < $calls) - before ))
+}
+
+# Check that a goal reruns on content alone: check NAME SESSIONS INPUT OUTPUTS ARGUMENT...
+# The first run brings the goal up to date. The stand-ins write nothing, so the outputs are touched
+# after each run, as the tools would write them. A second run, and one after a touch of INPUT, must
+# call no tool, and one after a change of its content must call SESSIONS tools.
+status=0
+check() {
+  local name=$1 sessions=$2 input=$3 outputs=$4
+  shift 4
+  local settled touched changed
+  # The file system keeps times in ticks of a few milliseconds, so a later date waits for the next one.
+  refresh() {
+    mkdir -p $(dirname $outputs | sort -u)
+    touch $outputs
+    sleep 0.05
+  }
+  if [[ $(runs "$@") == failed ]]; then
+    echo "stamps_bad: $name: make failed on the first run"
+    return 1
+  fi
+  refresh
+  settled=$(runs "$@")
+  touch $input
+  touched=$(runs "$@")
+  refresh
+  echo "# changed" >> $input
+  changed=$(runs "$@")
+  refresh
+  if [[ $settled != 0 || $touched != 0 || $changed != "$sessions" ]]; then
+    echo "stamps_bad: $name: $settled tool calls when up to date, $touched after a touch of $(basename $input),\
+ $changed after a change of its content, where 0, 0 and $sessions are due"
+    return 1
+  fi
+  echo "stamps_bad: $name: no tool call on a touch of $(basename $input), $changed on a change of its content, as due"
+}
+
+# Check a rule that goes by dates, which must fail on the touch alone
+printf '%s: %s\n\topenroad %s\n' $work/out $work/in $work/in > $work/dates.mk
+echo "input" > $work/in
+check "date rule" 1 $work/in $work/out -f $work/dates.mk > $work/dates.out
+if ! grep -q "1 after a touch of in, 1 after a change" $work/dates.out; then
+  cat $work/dates.out
+  echo "stamps_bad: the check did not fail a rule that goes by dates on its touch"
+  exit 1
+fi
+echo "stamps_bad: the check failed a rule that goes by dates on its touch, as it must"
+
+# Partition abstract
+# Three sessions, one per corner, from the partition's database.
+top=$work/picrite
+echo "partition database" > $work/partition.odb
+abstract_outputs="$top/abstract/picrite_cluster.lef $(for corner in ss tt ff; do
+  echo $top/abstract/picrite_cluster_$corner.lib $top/abstract/flow_picrite_cluster_$corner.lib \
+    $top/abstract/picrite_cluster_${corner}_insertion.txt; done)"
+check "abstract" 3 $work/partition.odb "$abstract_outputs" \
+  LEVEL=picrite BUILD=$top PARTITION_DB=$work/partition.odb abstract || status=1
+
+exit $status
