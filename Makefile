@@ -218,8 +218,20 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 		-rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
 
 # Manufacturability rules check of the routed block
-$(BUILD)/6_rules.pass: $(BUILD)/6_final.odb scripts/rules_check.tcl $(SETTINGS) $(SDC)
-	RULES_DB=$< LEVEL=$(LEVEL) openroad -no_init -exit scripts/rules_check.tcl 2>&1 | tee $(BUILD)/6_rules.rpt
+# The check reads its settings files as text, so they are hashed whole. Every RULES_ variable, from the
+# environment as well, joins the stamp, since the check reads the environment's.
+RULES_SETTINGS ?= $(SETTINGS)
+RULES_SDC ?= $(SDC)
+RULES_PARTITION_SETTINGS ?= $($(LEVEL)_PARTITION_SETTINGS)
+
+$(STAMPS)/rules: $(BUILD)/6_final.odb FORCE
+	@scripts/stamp.sh $@ "$(LEVEL) $(foreach name,$(sort $(filter RULES_%,$(.VARIABLES))),$(name)=$($(name)))" \
+		scripts/rules_check.tcl $< $(RULES_SETTINGS) $(RULES_SDC) $(RULES_PARTITION_SETTINGS)
+
+$(BUILD)/6_rules.pass: $(STAMPS)/rules
+	RULES_DB=$(BUILD)/6_final.odb LEVEL=$(LEVEL) RULES_SETTINGS=$(RULES_SETTINGS) RULES_SDC=$(RULES_SDC) \
+		RULES_PARTITION_SETTINGS=$(RULES_PARTITION_SETTINGS) openroad -no_init -exit scripts/rules_check.tcl 2>&1 \
+		| tee $(BUILD)/6_rules.rpt
 	touch $@
 
 # Picture of the routed block

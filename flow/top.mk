@@ -7,6 +7,8 @@ picrite_SDC := constraints/picrite.sdc
 picrite_FLOORPLAN_TCL := flow/top_floorplan.tcl
 picrite_PDN_TCL := flow/top_pdn.tcl
 picrite_PLACE_TCL := flow/top_place.tcl
+# The rules check reads the partition's settings beside the top's
+picrite_PARTITION_SETTINGS := flow/settings_picrite_cluster.tcl
 
 # Floorplan check of a placed level
 .PHONY: check_floorplan

@@ -100,4 +100,25 @@ abstract_outputs="$top/abstract/picrite_cluster.lef $(for corner in ss tt ff; do
 check "abstract" 3 $work/partition.odb "$abstract_outputs" \
   LEVEL=picrite BUILD=$top PARTITION_DB=$work/partition.odb abstract || status=1
 
+# Rules check of the top
+# The partition's settings come from a copy, so that its content can change here.
+echo "top database" > $top/6_final.odb
+cp flow/settings_picrite_cluster.tcl $work/settings_picrite_cluster.tcl
+check "rules, partition settings" 1 $work/settings_picrite_cluster.tcl $top/6_rules.pass \
+  LEVEL=picrite BUILD=$top RULES_PARTITION_SETTINGS=$work/settings_picrite_cluster.tcl -o $top/6_final.odb rules \
+  || status=1
+check "rules, database" 1 $top/6_final.odb $top/6_rules.pass \
+  LEVEL=picrite BUILD=$top RULES_PARTITION_SETTINGS=$work/settings_picrite_cluster.tcl -o $top/6_final.odb rules \
+  || status=1
+
+# Check that a RULES_ variable from the environment joins the stamp
+clock_runs=$(RULES_CLOCK_PORTS=clk runs LEVEL=picrite BUILD=$top RULES_PARTITION_SETTINGS=$work/settings_picrite_cluster.tcl \
+  -o $top/6_final.odb rules)
+if [[ $clock_runs != 1 ]]; then
+  echo "stamps_bad: rules: $clock_runs tool calls with RULES_CLOCK_PORTS set in the environment, where 1 is due"
+  status=1
+else
+  echo "stamps_bad: rules: the check runs again with RULES_CLOCK_PORTS set in the environment, as due"
+fi
+
 exit $status
