@@ -171,8 +171,10 @@ FINAL_SOURCE := $(BUILD)/$(if $(filter 1,$(ECO)),5_eco.odb,$(if $(filter 2,$(ECO
 ECO_PARASITICS ?= $(wildcard $(BUILD)/eco_rc)
 ECO_SPEFS := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 
+# Each pass also reads the router's report of the database it starts from, by a name it builds.
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(if $(ECO_PARASITICS),timing)" --stage flow/eco.tcl $< $(SDC) $(ECO_SPEFS)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(if $(ECO_PARASITICS),timing)" --stage flow/eco.tcl $< $(BUILD)/5_route_drc.rpt \
+		$(SDC) $(ECO_SPEFS)
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	$(call run_stage,5_eco,ECO_PASS=1 ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
@@ -182,7 +184,7 @@ ECO2_PARASITICS ?= $(BUILD)/eco_rc2
 ECO2_SPEFS := $(ECO2_PARASITICS)/SS.spef $(ECO2_PARASITICS)/FF.spef
 
 $(STAMPS)/eco2: $(BUILD)/5_eco.odb FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage flow/eco.tcl $< $(SDC) $(ECO2_SPEFS)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage flow/eco.tcl $< $(BUILD)/5_eco_drc.rpt $(SDC) $(ECO2_SPEFS)
 
 $(BUILD)/5_eco2.odb: $(STAMPS)/eco2
 	$(call run_stage,5_eco2,ECO_PASS=2 ECO_PARASITICS=$(ECO2_PARASITICS) $(OPENROAD) flow/eco.tcl)
@@ -209,8 +211,9 @@ $(BUILD)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(LEVEL_LEFS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(LEVEL_LEFS) --reference-dir $(BUILD)
 
+# The stream reads the LEFs that klayout.lyt names, the partition's abstract among them at the top.
 $(STAMPS)/gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt $(LEVEL_GDS) FORCE
-	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(LEVEL_GDS)" $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(LEVEL_GDS)
+	@scripts/stamp.sh $@ "$(STAMP_TEXT) $(LEVEL_GDS)" $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(LEVEL_GDS) $(LEVEL_LEFS)
 
 $(BUILD)/6_final.gds: $(STAMPS)/gds
 	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) \

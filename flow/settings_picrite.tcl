@@ -33,6 +33,13 @@ set partition_lef [file join $partition_dir $partition.lef]
 set partition_libs [dict create ss [file join $partition_dir flow_${partition}_ss.lib] ff [file join $partition_dir flow_${partition}_ff.lib]]
 lappend kit_macro_lefs $partition_lef
 lappend kit_macro_libs [dict get $partition_libs ss]
+# Views that sign-off reads and that are handed over
+set partition_handoff_libs [dict create ss [file join $partition_dir ${partition}_ss.lib] \
+  tt [file join $partition_dir ${partition}_tt.lib] ff [file join $partition_dir ${partition}_ff.lib]]
+# Clock insertion inside the partition at each corner, measured by the abstract
+# A stage reads these files by their settings, so that its stamp holds their content.
+set partition_insertion [dict create ss [file join $partition_dir ${partition}_ss_insertion.txt] \
+  ff [file join $partition_dir ${partition}_ff_insertion.txt]]
 
 # Scan
 set scan_flop SDFHx1_ASAP7_75t_L

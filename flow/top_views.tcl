@@ -147,8 +147,8 @@ proc top_scan_source {net} {
 # The abstract writes the insertion measured on the partition with its clock port driven; without that
 # file, the midpoint of the model's clock tree paths stands in.
 proc top_partition_insertion {corner} {
-  global partition_dir partition partition_libs
-  set measured [file join $partition_dir ${partition}_${corner}_insertion.txt]
+  global partition_insertion partition_libs
+  set measured [dict get $partition_insertion $corner]
   if {[file readable $measured]} {
     set input [open $measured]
     lassign [read $input] low mean high

@@ -199,7 +199,7 @@ set libs [concat [kit_libs $kit_corner $repair_vts] $kit_macro_libs]
 if {[info exists partition]} {
   # The settings name the partition's SS model among the macros; each corner takes its own.
   set libs [lsearch -all -inline -not -exact $libs [dict get $partition_libs ss]]
-  lappend libs [file join $partition_dir ${partition}_$corner.lib]
+  lappend libs [dict get $partition_handoff_libs $corner]
 }
 
 # Read the clock gates without the condition on their clock arc

@@ -15,13 +15,20 @@
 # that names no file yet counts by its text alone.
 #
 # Any source line whose path cannot be resolved here is an error, as is a
-# missing file, so a stamp never rests on part of its inputs.
+# missing file, so a stamp never rests on part of its inputs. So is a path
+# built on a settings value that names a folder, such as the partition's
+# abstract folder: a file read by such a name is no setting's value, and its
+# content would escape the stamp, so the settings name each such file. The
+# kit's folders are the exception, since the stamp names the kit by its path.
 #
 # usage: tclsh scripts/stage_inputs.tcl SCRIPT...
 # Needs LEVEL, BUILD_DIR, FLOW_HOME and KIT_DIR in the environment, as make exports them.
 
 # Variables of kit.tcl that stages source by name
 set known_paths {kit_rc kit_tracks}
+
+# Folders of the kit, which the stamp names by the kit's path
+set kit_folders {kit_dir kit_lib_dir kit_run_dir}
 
 # Stop with a message
 proc fail {message} {
@@ -133,6 +140,37 @@ if {$argc == 0} {
 set closure {}
 foreach script $argv {
   follow $script
+}
+
+# Settings that name a folder
+set folders {}
+foreach name [$definitions eval {info globals}] {
+  if {$name in $baseline_globals || $name in $kit_folders || [$definitions eval [list array exists ::$name]]} {
+    continue
+  }
+  set value [$definitions eval [list set ::$name]]
+  if {[string match *_dir $name] || ([string first / $value] >= 0 && [file isdirectory $value])} {
+    lappend folders $name
+  }
+}
+
+# Refuse paths built on a settings folder
+foreach path $closure {
+  if {[settings_file $path]} {
+    continue
+  }
+  set number 0
+  foreach line [split [read_text $path] \n] {
+    incr number
+    if {[regexp {^\s*#} $line]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {\$(?:::)?\{?(\w+)} $line] {
+      if {$name in $folders} {
+        fail "$path:$number: builds a path on the folder setting $name; name each file it reads in a setting"
+      }
+    }
+  }
 }
 
 # Words of the scripts other than the settings

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Stage inputs on bad stage scripts
 # Each script below must fail scripts/stage_inputs.tcl and leave no stamp; a
-# pass on any of them is a failure here. A real stage script must pass first,
-# so that a broken tool cannot fail every case for the wrong reason, and a
-# script that reaches a variable by a computed name must count every setting.
+# pass on any of them is a failure here. The last reads a file by a name built
+# on the partition's abstract folder, which no stamp would hold. A real stage
+# script must pass first, so that a broken tool cannot fail every case for the
+# wrong reason, and a script that reaches a variable by a computed name must
+# count every setting.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -21,6 +23,8 @@ printf 'source flow/kit.tcl\nsource flow/settings_$::env(NO_SUCH_LEVEL).tcl\n' >
 printf 'source flow/kit.tcl\nif {1} { source %s/nested_missing.tcl }\n' $work > $work/nested.tcl
 printf 'set broken [\n' > $work/settings_broken.tcl
 printf 'source flow/kit.tcl\nsource %s/settings_broken.tcl\n' $work > $work/settings.tcl
+printf 'source flow/kit.tcl\nsource flow/settings_picrite.tcl\nset input [open [file join $partition_dir %s]]\n' \
+  picrite_cluster_ss_insertion.txt > $work/folder.tcl
 
 status=0
 
@@ -44,7 +48,7 @@ else
 fi
 
 # Check each bad script, alone and through a stamp
-for case in missing computed variable unset nested settings; do
+for case in missing computed variable unset nested settings folder; do
   if tclsh scripts/stage_inputs.tcl $work/$case.tcl > $work/$case.out 2> $work/$case.err; then
     echo "stage_inputs_bad: $case.tcl passed"
     status=1

@@ -14,7 +14,7 @@ calls=$PWD/$work/calls.txt
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 # Write the stand-in tools
-for tool in openroad yosys; do
+for tool in openroad yosys klayout; do
   printf '#!/bin/bash\necho "%s $* TMPDIR=${TMPDIR:-}" >> %s\n' $tool $calls > $work/bin/$tool
   chmod +x $work/bin/$tool
 done
@@ -110,6 +110,25 @@ check "rules, partition settings" 1 $work/settings_picrite_cluster.tcl $top/6_ru
 check "rules, database" 1 $top/6_final.odb $top/6_rules.pass \
   LEVEL=picrite BUILD=$top RULES_PARTITION_SETTINGS=$work/settings_picrite_cluster.tcl -o $top/6_final.odb rules \
   || status=1
+
+# Clock tree of the top
+# The stage reads the partition's clock insertion, which the abstract above wrote, by its settings.
+echo "top scan database" > $top/4_1_scan.odb
+check "cts, partition insertion" 1 $top/abstract/picrite_cluster_ss_insertion.txt $top/4_2_cts.odb \
+  LEVEL=picrite BUILD=$top LOG_CHECKED= -o $top/4_1_scan.odb cts || status=1
+
+# ECO of the top, from the router's report
+echo "top routed database" > $top/5_route.odb
+echo "violations" > $top/5_route_drc.rpt
+check "eco, router report" 1 $top/5_route_drc.rpt $top/5_eco.odb \
+  LEVEL=picrite BUILD=$top -o $top/5_route.odb eco || status=1
+
+# Stream of the top, from the LEFs that its layer table names
+echo "top final DEF" > $top/6_final.def
+touch $top/klayout.lyt $top/picrite_cluster_abstract.gds
+check "gds, partition LEF" 1 $top/abstract/picrite_cluster.lef $top/6_final.gds \
+  LEVEL=picrite BUILD=$top -o $top/6_final.odb -o $top/klayout.lyt -o $top/picrite_cluster_abstract.gds \
+  $top/6_final.gds || status=1
 
 # Check that a RULES_ variable from the environment joins the stamp
 clock_runs=$(RULES_CLOCK_PORTS=clk runs LEVEL=picrite BUILD=$top RULES_PARTITION_SETTINGS=$work/settings_picrite_cluster.tcl \

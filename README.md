@@ -174,7 +174,10 @@ Make `build/` a link to a folder outside the checkout to keep results
 between clones. Each stage reruns only when the content of its inputs
 changes: its script and the scripts it sources, the settings values they
 name and the files those values name (`scripts/stage_inputs.tcl`), so an
-edit to one setting reruns from the first stage that reads it.
+edit to one setting reruns from the first stage that reads it. A file that a
+stage reads by a name it builds, such as the partition's clock insertion,
+is named by a setting or passed by make, and the search refuses a path built
+on a settings folder.
 `build/LEVEL/stamps/NAME.inputs` lists what a stage's stamp hashed.
 
 ## Layout of the repository
