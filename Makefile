@@ -52,13 +52,23 @@ $(KIT_DIR)/%.lib: $(KIT)/lib/NLDM/%.lib.gz
 	gunzip -c $< > $@.tmp
 	mv $@.tmp $@
 
+# Temporary folder of one tool step: $(call fresh_temporary,NAME) COMMAND
+# Yosys keeps ABC's Liberty cache in TMPDIR, and of two synthesis runs that shared /tmp one read its
+# Liberty without the cache. Each tool step runs with build/LEVEL/tmp/NAME, emptied first, so that no run
+# reads what another left there. The path is absolute, since a tool may change folder. The sign-off
+# command gives ABC /tmp because ABC hung on a long TMPDIR; the partition's synthesis with one of 180
+# characters wrote the same netlist as with /tmp.
+temporary_folder = $(abspath $(BUILD)/tmp/$(1))
+fresh_temporary = rm -rf $(call temporary_folder,$(1)); mkdir -p $(call temporary_folder,$(1)); \
+	TMPDIR=$(call temporary_folder,$(1))
+
 # Run one stage: $(call run_stage,NAME,COMMAND)
 # Each stage logs to build/LEVEL/NAME.log and adds its wall time to stage_times.txt.
 define run_stage
 	@mkdir -p $(BUILD)
 	@echo "== $(LEVEL) $(1): $(NUM_THREADS) threads"
 	@start=$$(date +%s); \
-	$(2) 2>&1 | tee $(BUILD)/$(1).log; \
+	$(call fresh_temporary,$(1)) $(2) 2>&1 | tee $(BUILD)/$(1).log; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt
 endef
 
@@ -89,7 +99,7 @@ $(STAMPS)/synth: $(KIT_LIBS) FORCE
 	@scripts/stamp.sh $@ "$(STAMP_TEXT)" --stage $(SYNTH_TCL) $(RTL)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
-	$(call run_stage,1_synth,TMPDIR=/tmp yosys -q -l $(BUILD)/1_synth.yosys.log -c $(SYNTH_TCL))
+	$(call run_stage,1_synth,yosys -q -l $(BUILD)/1_synth.yosys.log -c $(SYNTH_TCL))
 
 # Floorplan, scan flops, rules and taps
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
@@ -115,7 +125,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 
 # Picture of the placed block
 $(BUILD)/4_place.png: $(BUILD)/4_place.odb scripts/layout_image.py
-	klayout -zz -r scripts/layout_image.py -rd def=$(BUILD)/4_place.def \
+	$(call fresh_temporary,4_place_image) klayout -zz -r scripts/layout_image.py -rd def=$(BUILD)/4_place.def \
 		-rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram7_256x32.lef" \
 		-rd png=$@
 
@@ -208,7 +218,7 @@ LEVEL_LEFS := $($(LEVEL)_LEFS)
 LEVEL_GDS := $($(LEVEL)_GDS)
 
 $(BUILD)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(LEVEL_LEFS)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	$(call fresh_temporary,klayout_tech) python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(LEVEL_LEFS) --reference-dir $(BUILD)
 
 # The stream reads the LEFs that klayout.lyt names, the partition's abstract among them at the top.
@@ -232,14 +242,14 @@ $(STAMPS)/rules: $(BUILD)/6_final.odb FORCE
 		scripts/rules_check.tcl $< $(RULES_SETTINGS) $(RULES_SDC) $(RULES_PARTITION_SETTINGS)
 
 $(BUILD)/6_rules.pass: $(STAMPS)/rules
-	RULES_DB=$(BUILD)/6_final.odb LEVEL=$(LEVEL) RULES_SETTINGS=$(RULES_SETTINGS) RULES_SDC=$(RULES_SDC) \
+	$(call fresh_temporary,6_rules) RULES_DB=$(BUILD)/6_final.odb LEVEL=$(LEVEL) RULES_SETTINGS=$(RULES_SETTINGS) RULES_SDC=$(RULES_SDC) \
 		RULES_PARTITION_SETTINGS=$(RULES_PARTITION_SETTINGS) openroad -no_init -exit scripts/rules_check.tcl 2>&1 \
 		| tee $(BUILD)/6_rules.rpt
 	touch $@
 
 # Picture of the routed block
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
-	klayout -zz -r scripts/layout_image.py -rd def=$(BUILD)/6_final.def -rd level=$(LEVEL) \
+	$(call fresh_temporary,6_final_image) klayout -zz -r scripts/layout_image.py -rd def=$(BUILD)/6_final.def -rd level=$(LEVEL) \
 		-rd lefs="$(LEVEL_LEFS)" -rd png=$@
 
 include flow/views.mk

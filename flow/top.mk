@@ -13,7 +13,7 @@ picrite_PARTITION_SETTINGS := flow/settings_picrite_cluster.tcl
 # Floorplan check of a placed level
 .PHONY: check_floorplan
 check_floorplan: $(BUILD)/4_place.odb
-	python3 scripts/check_floorplan.py --level $(LEVEL) --db $< --settings flow/settings_$(LEVEL).tcl \
+	$(call fresh_temporary,check_floorplan) python3 scripts/check_floorplan.py --level $(LEVEL) --db $< --settings flow/settings_$(LEVEL).tcl \
 		--pins flow/picrite.pins
 
 # Floorplan check on a bad partition, which must fail
@@ -21,12 +21,13 @@ CASE_DIR := build/picrite_cases
 .PHONY: check_floorplan_case
 check_floorplan_case:
 	@mkdir -p $(CASE_DIR)
-	CASE_DIR=$(CASE_DIR) openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl > $(CASE_DIR)/floorplan_bad.log 2>&1
-	@if python3 scripts/check_floorplan.py --level picrite_cluster --db $(CASE_DIR)/floorplan_bad.odb \
-		--settings flow/settings_picrite_cluster.tcl; then \
+	$(call fresh_temporary,check_floorplan_case) CASE_DIR=$(CASE_DIR) openroad -no_init -no_splash -exit \
+		tests/cases/floorplan_bad.tcl > $(CASE_DIR)/floorplan_bad.log 2>&1
+	@if TMPDIR=$(call temporary_folder,check_floorplan_case) python3 scripts/check_floorplan.py --level picrite_cluster \
+		--db $(CASE_DIR)/floorplan_bad.odb --settings flow/settings_picrite_cluster.tcl; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	@if python3 scripts/check_floorplan.py --level picrite_cluster --db $(CASE_DIR)/missing.odb \
-		--settings flow/settings_picrite_cluster.tcl; then \
+	@if TMPDIR=$(call temporary_folder,check_floorplan_case) python3 scripts/check_floorplan.py --level picrite_cluster \
+		--db $(CASE_DIR)/missing.odb --settings flow/settings_picrite_cluster.tcl; then \
 		echo "check_floorplan passed a missing database"; exit 1; fi
 	@echo "check_floorplan failed both bad inputs, as it must"
 
@@ -97,12 +98,12 @@ picrite_LEFS = $(KIT_LEFS) $(KIT)/lef/fakeram_256x128.lef $(ABSTRACT_DIR)/picrit
 picrite_GDS = $(KIT_GDS) $(or $(PARTITION_GDS),$(BUILD)/picrite_cluster_abstract.gds)
 
 $(BUILD)/picrite_cluster_abstract.gds: $(ABSTRACT_DIR)/picrite_cluster.lef $(BUILD)/klayout.lyt flow/top_abstract_gds.py
-	klayout -zz -r flow/top_abstract_gds.py -rd tech_file=$(BUILD)/klayout.lyt -rd lef=$< -rd out_file=$@
+	$(call fresh_temporary,abstract_gds) klayout -zz -r flow/top_abstract_gds.py -rd tech_file=$(BUILD)/klayout.lyt -rd lef=$< -rd out_file=$@
 
 # Flat timing across both levels, from their final netlists and parasitics
 $(BUILD)/flat_timing/summary.rpt: $(BUILD)/6_final.odb scripts/flat_timing.tcl $(picrite_SDC) \
 		build/picrite_cluster/6_final.v build/picrite_cluster/6_final.spef
-	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	$(call fresh_temporary,flat_timing) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: flat
 

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Stage stamps on touched and changed inputs
-# Each stage below runs through make in a scratch build, with stand-ins for the tools that record their
-# calls. It must run again when the content of an input changes, and not when only its date does. A
-# rule that goes by dates must fail the same check first, so that a broken check cannot pass them all.
+# Stage stamps and temporary folders
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -14,8 +11,11 @@ calls=$PWD/$work/calls.txt
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 # Write the stand-in tools
+# Each stage below runs through make in a scratch build, with stand-ins for its tools. A call records
+# its temporary folder and whether that folder exists, and writes nothing else.
 for tool in openroad yosys klayout; do
-  printf '#!/bin/bash\necho "%s $* TMPDIR=${TMPDIR:-}" >> %s\n' $tool $calls > $work/bin/$tool
+  printf '#!/bin/bash\nfolder=missing\n[[ -d ${TMPDIR:-/} && ${TMPDIR:-/} != / ]] && folder=present\n' > $work/bin/$tool
+  printf 'echo "%s $* TMPDIR=${TMPDIR:-} $folder" >> %s\n' $tool $calls >> $work/bin/$tool
   chmod +x $work/bin/$tool
 done
 
@@ -44,33 +44,34 @@ runs() {
   echo $(( $(wc -l < $calls) - before ))
 }
 
+# Write the outputs as the tools would: refresh OUTPUTS
+# The file system keeps times in ticks of a few milliseconds, so a later date waits for the next one.
+refresh() {
+  mkdir -p $(dirname $1 | sort -u)
+  touch $1
+  sleep 0.05
+}
+
 # Check that a goal reruns on content alone: check NAME SESSIONS INPUT OUTPUTS ARGUMENT...
-# The first run brings the goal up to date. The stand-ins write nothing, so the outputs are touched
-# after each run, as the tools would write them. A second run, and one after a touch of INPUT, must
-# call no tool, and one after a change of its content must call SESSIONS tools.
+# The first run brings the goal up to date. A second run, and one after a touch of INPUT, must call no
+# tool, and one after a change of its content must call SESSIONS tools.
 status=0
 check() {
   local name=$1 sessions=$2 input=$3 outputs=$4
   shift 4
   local settled touched changed
-  # The file system keeps times in ticks of a few milliseconds, so a later date waits for the next one.
-  refresh() {
-    mkdir -p $(dirname $outputs | sort -u)
-    touch $outputs
-    sleep 0.05
-  }
   if [[ $(runs "$@") == failed ]]; then
     echo "stamps_bad: $name: make failed on the first run"
     return 1
   fi
-  refresh
+  refresh "$outputs"
   settled=$(runs "$@")
   touch $input
   touched=$(runs "$@")
-  refresh
+  refresh "$outputs"
   echo "# changed" >> $input
   changed=$(runs "$@")
-  refresh
+  refresh "$outputs"
   if [[ $settled != 0 || $touched != 0 || $changed != "$sessions" ]]; then
     echo "stamps_bad: $name: $settled tool calls when up to date, $touched after a touch of $(basename $input),\
  $changed after a change of its content, where 0, 0 and $sessions are due"
@@ -80,6 +81,7 @@ check() {
 }
 
 # Check a rule that goes by dates, which must fail on the touch alone
+# A broken check would pass every stage below, so it must first fail this one.
 printf '%s: %s\n\topenroad %s\n' $work/out $work/in $work/in > $work/dates.mk
 echo "input" > $work/in
 check "date rule" 1 $work/in $work/out -f $work/dates.mk > $work/dates.out
@@ -89,6 +91,7 @@ if ! grep -q "1 after a touch of in, 1 after a change" $work/dates.out; then
   exit 1
 fi
 echo "stamps_bad: the check failed a rule that goes by dates on its touch, as it must"
+: > $calls
 
 # Partition abstract
 # Three sessions, one per corner, from the partition's database.
@@ -139,5 +142,46 @@ if [[ $clock_runs != 1 ]]; then
 else
   echo "stamps_bad: rules: the check runs again with RULES_CLOCK_PORTS set in the environment, as due"
 fi
+
+# Check that every tool call ran in a temporary folder of its own build: own_folders CALLS
+own_folders() {
+  local strays
+  if [[ ! -s $1 ]]; then
+    echo "stamps_bad: no tool call recorded in $1"
+    return 1
+  fi
+  strays=$(grep -v -E " TMPDIR=$PWD/$work/[a-z_]+/tmp/[0-9a-z_]+ present\$" $1)
+  if [[ -n $strays ]]; then
+    echo "stamps_bad: $(grep -c . <<< "$strays") tool calls ran without a temporary folder of their build, first:\
+ $(head -1 <<< "$strays" | cut -c1-160)"
+    return 1
+  fi
+  echo "stamps_bad: all $(grep -c . $1) tool calls ran in a temporary folder of their own build"
+}
+
+# Check a call in the shared /tmp, which must fail
+echo "yosys -q -c flow/synth.tcl TMPDIR=/tmp present" > $work/shared_calls.txt
+if own_folders $work/shared_calls.txt > $work/shared.out; then
+  echo "stamps_bad: the folder check passed a call in the shared /tmp"
+  exit 1
+fi
+echo "stamps_bad: the folder check failed a call in the shared /tmp, as it must"
+
+# Synthesis in two builds
+# Each run takes a temporary folder of its own build, so the two never share the Liberty cache.
+for build in first second; do
+  if [[ $(runs LEVEL=picrite_cluster BUILD=$work/$build synth) != 1 ]]; then
+    echo "stamps_bad: synthesis in $work/$build did not call yosys once"
+    status=1
+  fi
+done
+folders=$(grep '^yosys ' $calls | sed 's/.* TMPDIR=\([^ ]*\) .*/\1/' | sort -u | wc -l)
+if [[ $folders != 2 ]]; then
+  echo "stamps_bad: two builds' synthesis ran in $folders temporary folders, where 2 are due"
+  status=1
+else
+  echo "stamps_bad: two builds' synthesis ran in a temporary folder each"
+fi
+own_folders $calls || status=1
 
 exit $status

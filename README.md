@@ -164,7 +164,7 @@ Python 3. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `scripts/reset_sim.sh` | the four-state reset simulation and the reset edge check |
 | `tests/cases/rules_bad.sh` | the rules check on its clean and bad cases |
 | `tests/cases/stage_inputs_bad.sh` | the stage input search on stage scripts it must refuse |
-| `tests/cases/stamps_bad.sh` | stages run through make with stand-in tools, redone on a change of an input's content and not on a touch |
+| `tests/cases/stamps_bad.sh` | stages run through make with stand-in tools: redone on a change of an input's content and not on a touch, each tool step in a temporary folder of its own build |
 | `make views LEVEL=...` | the hand-off views of a level in `build/LEVEL/views/`, with a manifest |
 | `openroad -exit scripts/scan_ports_check.tcl` | the structural proof behind the scan ports' func-mode false paths |
 | `python3 scripts/run_summary.py --log LOG --build BUILD` | a `make signoff` run's summary for its record: stage times, step verdicts, the sign-off command's last lines |
