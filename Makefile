@@ -218,8 +218,8 @@ LEVEL_LEFS := $($(LEVEL)_LEFS)
 LEVEL_GDS := $($(LEVEL)_GDS)
 
 $(BUILD)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(LEVEL_LEFS)
-	$(call fresh_temporary,klayout_tech) python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(LEVEL_LEFS) --reference-dir $(BUILD)
+	$(call fresh_temporary,klayout_tech) python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< \
+		--output $@ --lef-files $(LEVEL_LEFS) --reference-dir $(BUILD)
 
 # The stream reads the LEFs that klayout.lyt names, the partition's abstract among them at the top.
 $(STAMPS)/gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt $(LEVEL_GDS) FORCE
@@ -242,15 +242,15 @@ $(STAMPS)/rules: $(BUILD)/6_final.odb FORCE
 		scripts/rules_check.tcl $< $(RULES_SETTINGS) $(RULES_SDC) $(RULES_PARTITION_SETTINGS)
 
 $(BUILD)/6_rules.pass: $(STAMPS)/rules
-	$(call fresh_temporary,6_rules) RULES_DB=$(BUILD)/6_final.odb LEVEL=$(LEVEL) RULES_SETTINGS=$(RULES_SETTINGS) RULES_SDC=$(RULES_SDC) \
-		RULES_PARTITION_SETTINGS=$(RULES_PARTITION_SETTINGS) openroad -no_init -exit scripts/rules_check.tcl 2>&1 \
-		| tee $(BUILD)/6_rules.rpt
+	$(call fresh_temporary,6_rules) RULES_DB=$(BUILD)/6_final.odb LEVEL=$(LEVEL) RULES_SETTINGS=$(RULES_SETTINGS) \
+		RULES_SDC=$(RULES_SDC) RULES_PARTITION_SETTINGS=$(RULES_PARTITION_SETTINGS) \
+		openroad -no_init -exit scripts/rules_check.tcl 2>&1 | tee $(BUILD)/6_rules.rpt
 	touch $@
 
 # Picture of the routed block
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
-	$(call fresh_temporary,6_final_image) klayout -zz -r scripts/layout_image.py -rd def=$(BUILD)/6_final.def -rd level=$(LEVEL) \
-		-rd lefs="$(LEVEL_LEFS)" -rd png=$@
+	$(call fresh_temporary,6_final_image) klayout -zz -r scripts/layout_image.py -rd def=$(BUILD)/6_final.def \
+		-rd level=$(LEVEL) -rd lefs="$(LEVEL_LEFS)" -rd png=$@
 
 include flow/views.mk
 

@@ -13,8 +13,8 @@ picrite_PARTITION_SETTINGS := flow/settings_picrite_cluster.tcl
 # Floorplan check of a placed level
 .PHONY: check_floorplan
 check_floorplan: $(BUILD)/4_place.odb
-	$(call fresh_temporary,check_floorplan) python3 scripts/check_floorplan.py --level $(LEVEL) --db $< --settings flow/settings_$(LEVEL).tcl \
-		--pins flow/picrite.pins
+	$(call fresh_temporary,check_floorplan) python3 scripts/check_floorplan.py --level $(LEVEL) --db $< \
+		--settings flow/settings_$(LEVEL).tcl --pins flow/picrite.pins
 
 # Floorplan check on a bad partition, which must fail
 CASE_DIR := build/picrite_cases
@@ -98,7 +98,8 @@ picrite_LEFS = $(KIT_LEFS) $(KIT)/lef/fakeram_256x128.lef $(ABSTRACT_DIR)/picrit
 picrite_GDS = $(KIT_GDS) $(or $(PARTITION_GDS),$(BUILD)/picrite_cluster_abstract.gds)
 
 $(BUILD)/picrite_cluster_abstract.gds: $(ABSTRACT_DIR)/picrite_cluster.lef $(BUILD)/klayout.lyt flow/top_abstract_gds.py
-	$(call fresh_temporary,abstract_gds) klayout -zz -r flow/top_abstract_gds.py -rd tech_file=$(BUILD)/klayout.lyt -rd lef=$< -rd out_file=$@
+	$(call fresh_temporary,abstract_gds) klayout -zz -r flow/top_abstract_gds.py -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd lef=$< -rd out_file=$@
 
 # Flat timing across both levels, from their final netlists and parasitics
 $(BUILD)/flat_timing/summary.rpt: $(BUILD)/6_final.odb scripts/flat_timing.tcl $(picrite_SDC) \

@@ -32,7 +32,8 @@ define view_session
 	@mkdir -p $(VIEW_LOGS)
 	@echo "== $(LEVEL) views $(1): $(NUM_THREADS) threads"
 	@start=$$(date +%s); \
-	$(call fresh_temporary,views_$(1)) VIEW_DIR=$(VIEW_DIR) $(2) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_LOGS)/$(1).log | grep -E '^(views:|Error)'; \
+	$(call fresh_temporary,views_$(1)) VIEW_DIR=$(VIEW_DIR) $(2) $(OPENROAD) flow/views.tcl 2>&1 \
+		| tee $(VIEW_LOGS)/$(1).log | grep -E '^(views:|Error)'; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(VIEW_DIR)/times.txt
 endef
 

@@ -134,8 +134,8 @@ check "gds, partition LEF" 1 $top/abstract/picrite_cluster.lef $top/6_final.gds 
   $top/6_final.gds || status=1
 
 # Check that a RULES_ variable from the environment joins the stamp
-clock_runs=$(RULES_CLOCK_PORTS=clk runs LEVEL=picrite BUILD=$top RULES_PARTITION_SETTINGS=$work/settings_picrite_cluster.tcl \
-  -o $top/6_final.odb rules)
+clock_runs=$(RULES_CLOCK_PORTS=clk runs LEVEL=picrite BUILD=$top \
+  RULES_PARTITION_SETTINGS=$work/settings_picrite_cluster.tcl -o $top/6_final.odb rules)
 if [[ $clock_runs != 1 ]]; then
   echo "stamps_bad: rules: $clock_runs tool calls with RULES_CLOCK_PORTS set in the environment, where 1 is due"
   status=1
