@@ -7,24 +7,27 @@ picrite_SDC := constraints/picrite.sdc
 picrite_FLOORPLAN_TCL := flow/top_floorplan.tcl
 picrite_PDN_TCL := flow/top_pdn.tcl
 picrite_PLACE_TCL := flow/top_place.tcl
+# The rules check reads the partition's settings beside the top's
+picrite_PARTITION_SETTINGS := flow/settings_picrite_cluster.tcl
 
 # Floorplan check of a placed level
 .PHONY: check_floorplan
 check_floorplan: $(BUILD)/4_place.odb
-	python3 scripts/check_floorplan.py --level $(LEVEL) --db $< --settings flow/settings_$(LEVEL).tcl \
-		--pins flow/picrite.pins
+	$(call fresh_temporary,check_floorplan) python3 scripts/check_floorplan.py --level $(LEVEL) --db $< \
+		--settings flow/settings_$(LEVEL).tcl --pins flow/picrite.pins
 
 # Floorplan check on a bad partition, which must fail
 CASE_DIR := build/picrite_cases
 .PHONY: check_floorplan_case
 check_floorplan_case:
 	@mkdir -p $(CASE_DIR)
-	CASE_DIR=$(CASE_DIR) openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl > $(CASE_DIR)/floorplan_bad.log 2>&1
-	@if python3 scripts/check_floorplan.py --level picrite_cluster --db $(CASE_DIR)/floorplan_bad.odb \
-		--settings flow/settings_picrite_cluster.tcl; then \
+	$(call fresh_temporary,check_floorplan_case) CASE_DIR=$(CASE_DIR) openroad -no_init -no_splash -exit \
+		tests/cases/floorplan_bad.tcl > $(CASE_DIR)/floorplan_bad.log 2>&1
+	@if TMPDIR=$(call temporary_folder,check_floorplan_case) python3 scripts/check_floorplan.py --level picrite_cluster \
+		--db $(CASE_DIR)/floorplan_bad.odb --settings flow/settings_picrite_cluster.tcl; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	@if python3 scripts/check_floorplan.py --level picrite_cluster --db $(CASE_DIR)/missing.odb \
-		--settings flow/settings_picrite_cluster.tcl; then \
+	@if TMPDIR=$(call temporary_folder,check_floorplan_case) python3 scripts/check_floorplan.py --level picrite_cluster \
+		--db $(CASE_DIR)/missing.odb --settings flow/settings_picrite_cluster.tcl; then \
 		echo "check_floorplan passed a missing database"; exit 1; fi
 	@echo "check_floorplan failed both bad inputs, as it must"
 
@@ -41,28 +44,38 @@ ABSTRACT_DIR := $(BUILD)/abstract
 # and sign-off and the hand-off views the others.
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/picrite_cluster.lef \
 	$(foreach corner,ss tt ff,$(ABSTRACT_DIR)/picrite_cluster_$(corner).lib $(ABSTRACT_DIR)/flow_picrite_cluster_$(corner).lib)
+ABSTRACT_INSERTIONS := $(foreach corner,ss tt ff,$(ABSTRACT_DIR)/picrite_cluster_$(corner)_insertion.txt)
 ABSTRACT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF, \
 	$(KIT_DIR)/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
 	$(KIT_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
 	$(KIT_DIR)/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
 	$(KIT_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib))
-ABSTRACT_INPUTS := $(PARTITION_DB) flow/top_abstract.tcl flow/abstract_edges.tcl constraints/picrite_cluster.sdc \
-	flow/kit.tcl flow/settings_picrite_cluster.tcl $(ABSTRACT_LIBS)
+ABSTRACT_STAMPS := $(foreach corner,ss tt ff,$(STAMPS)/abstract_$(corner))
 ABSTRACT_RUN = ABSTRACT_SOURCE=$(PARTITION_DB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	SDC_FILE=constraints/picrite_cluster.sdc LEVEL=picrite_cluster
 
 .PHONY: abstract
 
-abstract: $(ABSTRACT_VIEWS)
+abstract: $(ABSTRACT_VIEWS) $(ABSTRACT_INSERTIONS)
 
-$(ABSTRACT_DIR)/picrite_cluster.lef $(ABSTRACT_DIR)/picrite_cluster_ss.lib $(ABSTRACT_DIR)/flow_picrite_cluster_ss.lib &: $(ABSTRACT_INPUTS)
+# Stamp each corner's session
+# The stamp hashes the partition's database, the SDC and what flow/top_abstract.tcl reads, found in the
+# session's own environment, so a new date alone on any of them leaves the views alone.
+$(ABSTRACT_STAMPS): $(STAMPS)/abstract_%: $(PARTITION_DB) $(ABSTRACT_LIBS) FORCE
+	@$(ABSTRACT_RUN) scripts/stamp.sh $@ "$(NUM_THREADS) $(KIT) $(ABSTRACT_RUN) ABSTRACT_CORNER=$*" \
+		--stage flow/top_abstract.tcl $(PARTITION_DB) constraints/picrite_cluster.sdc
+
+$(ABSTRACT_DIR)/picrite_cluster.lef $(ABSTRACT_DIR)/picrite_cluster_ss.lib $(ABSTRACT_DIR)/flow_picrite_cluster_ss.lib \
+		$(ABSTRACT_DIR)/picrite_cluster_ss_insertion.txt &: $(STAMPS)/abstract_ss
 	$(call run_stage,0_abstract_ss,$(ABSTRACT_RUN) ABSTRACT_CORNER=ss $(OPENROAD) flow/top_abstract.tcl)
 
-$(ABSTRACT_DIR)/picrite_cluster_%.lib $(ABSTRACT_DIR)/flow_picrite_cluster_%.lib: $(ABSTRACT_INPUTS)
+$(ABSTRACT_DIR)/picrite_cluster_%.lib $(ABSTRACT_DIR)/flow_picrite_cluster_%.lib \
+		$(ABSTRACT_DIR)/picrite_cluster_%_insertion.txt: $(STAMPS)/abstract_%
 	$(call run_stage,0_abstract_$*,$(ABSTRACT_RUN) ABSTRACT_CORNER=$* $(OPENROAD) flow/top_abstract.tcl)
 
-# Synthesis reads the SS view as a black box, and the floorplan the LEF and the pin order.
-picrite_INPUTS := $(ABSTRACT_VIEWS) flow/top_views.tcl flow/picrite.pins
+# Synthesis reads the SS view as a black box, and the floorplan the LEF and the pin order; the clock
+# insertions, which the clock tree reads, are made with them.
+picrite_INPUTS := $(ABSTRACT_VIEWS) $(ABSTRACT_INSERTIONS) flow/top_views.tcl flow/picrite.pins
 $(STAMPS)/synth $(STAMPS)/floorplan: $(picrite_INPUTS)
 
 # Back end of the top
@@ -85,12 +98,13 @@ picrite_LEFS = $(KIT_LEFS) $(KIT)/lef/fakeram_256x128.lef $(ABSTRACT_DIR)/picrit
 picrite_GDS = $(KIT_GDS) $(or $(PARTITION_GDS),$(BUILD)/picrite_cluster_abstract.gds)
 
 $(BUILD)/picrite_cluster_abstract.gds: $(ABSTRACT_DIR)/picrite_cluster.lef $(BUILD)/klayout.lyt flow/top_abstract_gds.py
-	klayout -zz -r flow/top_abstract_gds.py -rd tech_file=$(BUILD)/klayout.lyt -rd lef=$< -rd out_file=$@
+	$(call fresh_temporary,abstract_gds) klayout -zz -r flow/top_abstract_gds.py -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd lef=$< -rd out_file=$@
 
 # Flat timing across both levels, from their final netlists and parasitics
 $(BUILD)/flat_timing/summary.rpt: $(BUILD)/6_final.odb scripts/flat_timing.tcl $(picrite_SDC) \
 		build/picrite_cluster/6_final.v build/picrite_cluster/6_final.spef
-	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	$(call fresh_temporary,flat_timing) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: flat
 
