@@ -243,8 +243,25 @@ foreach net [dict get $tree above_leaf] {
 }
 puts "cts: clock_double_spacing on [llength [dict get $tree above_leaf]] nets above the leaf level"
 
+# Spread the trunk cells
+# The 24 register clock gates, each with its root buffer, and the four first
+# buffers of each gated subtree stood in clusters of 8 to 16 cells, 2 to 3 um
+# across: the windows below the trunk around their pins joined, and 43 clock
+# segments ran below M5 through a neighbour's window or between two pins of
+# one net (clean-10). Each gate now abuts its root buffer, so that the net
+# between them stays within pin access, and no two trunk cells stand within
+# two window reaches of each other.
+source flow/trunk_cells.tcl
+set trunk_cells [spread_trunk_cells $block [dict get $tree above_leaf] [ord::microns_to_dbu [expr {$trunk_window + $trunk_window_gap}]] \
+  [ord::microns_to_dbu $trunk_spread_radius]]
+
 # Legalize the tree
+# The trunk cells are released once the others stand clear of them, so that
+# later legalization can keep the padding of their neighbours.
 detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 lassign [report_latency $tree "after legalization"] tree_low tree_high
 

@@ -58,8 +58,6 @@ set eco_hold_margin 3
 set eco_slew_margin 10
 set eco_mend_cell HB1xp67_ASAP7_75t_L
 set eco_mend_setup_room 25
-set eco_clock_slew 75
-set eco_clock_buffer BUFx16f_ASAP7_75t_L
 set eco_access_rounds 3
 set repair 0
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
@@ -186,40 +184,11 @@ if {$repair} {
     puts "eco: [llength $ported] ports buffered: $ported"
 
     # Size up the slow clock leaves
-    # A leaf of the register tree spanned 92 x 89 um of the hub, and its clock pins reached 104 ps of slew
-    # at TT against 60 (eco-top-2's first sign-off). Splitting it clocked its far half 28 ps later and
-    # broke hold by 18 ps at FF, so the leaf's driver takes the strongest buffer instead, where a leaf
-    # that drives only registers and SRAMs has a clock pin over eco_clock_slew at SS. At 100 ps the
-    # trial model-slew-1 left one leaf pin at 64.7 ps at TT against sign-off's 60. The tree is 1.32
-    # times as slow at SS as at TT (eco-top-5's insertion, 367.6 against 278.9 ps), so 60 ps at TT is
-    # about 79 at SS, and 75 ps leaves a margin.
-    set sized {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
-        continue
-      }
-      set driver ""
-      set worst 0.0
-      set plain 1
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        } elseif {[$master getName] eq $partition || !([$master isSequential] || [$master isBlock])} {
-          set plain 0
-        } else {
-          set slew [get_property [get_pins [$iterm getName /]] slew_max]
-          if {[string is double -strict $slew]} {
-            set worst [expr {max($worst, $slew)}]
-          }
-        }
-      }
-      if {$plain && $driver ne "" && $worst > $eco_clock_slew && [string match BUF* [[$driver getMaster] getName]]} {
-        replace_cell [$driver getName] $eco_clock_buffer
-        lappend sized [list [$driver getName] [format %.1f $worst]]
-      }
-    }
-    puts "eco: [llength $sized] clock leaf drivers sized up to $eco_clock_buffer: $sized"
+    # The clock stage sizes the leaves that it finds slow, ahead of the trunk route. One that only
+    # sign-off's extraction finds slow is sized here, and its input net, above the leaf level, is then
+    # routed again with the signal nets and no lower layer blocked.
+    set sized [top_size_clock_leaves $block $partition $clock_leaf_slew $clock_leaf_buffer]
+    puts "eco: [llength $sized] clock leaf drivers sized up to $clock_leaf_buffer: $sized"
   }
 
   repair_design -slew_margin $eco_slew_margin
@@ -414,6 +383,7 @@ if {$dropped || [dict size $changed]} {
   file copy -force $report $build_dir/${stage_name}_drc.rpt
   puts "eco: nothing to route"
 }
+
 # The top fills with decaps as well, as its global route stage does
 if {$top} {
   filler_placement $fill_cells

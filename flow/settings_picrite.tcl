@@ -135,6 +135,20 @@ set upper_layer_capacitance 1.47e-1
 set min_route_layer M2
 set max_route_layer M7
 set clock_route_layers {M6 M7}
+# Below the trunk each trunk pin keeps a window of this reach, inside the
+# rules check's 1 um pin-access allowance, and windows stay this far apart.
+# Trunk cells move up to the radius to keep their windows apart.
+set trunk_window 0.9
+set trunk_window_gap 0.1
+set trunk_spread_radius 20.0
+# A clock leaf that drives only registers and SRAMs gets the strongest buffer
+# where a clock pin has more slew than this at SS. At 100 ps the trial
+# model-slew-1 left one leaf pin at 64.7 ps at TT against sign-off's 60. The
+# tree is 1.32 times as slow at SS as at TT (eco-top-5's insertion, 367.6
+# against 278.9 ps), so 60 ps at TT is about 79 at SS, and 75 ps leaves a
+# margin.
+set clock_leaf_slew 75
+set clock_leaf_buffer BUFx16f_ASAP7_75t_L
 
 # Placement
 set place_density 0.55

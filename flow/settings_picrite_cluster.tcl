@@ -73,6 +73,11 @@ set strap_via VIA56
 set min_route_layer M2
 set max_route_layer M6
 set clock_route_layers {M5 M6}
+# Below the trunk each trunk pin keeps a window of this reach, inside the
+# rules check's 1 um pin-access allowance, and windows stay this far apart
+set trunk_window 0.9
+set trunk_window_gap 0.1
+set trunk_spread_radius 20.0
 
 # Placement
 set place_density 0.60

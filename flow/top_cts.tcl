@@ -413,7 +413,7 @@ foreach iterm $srams {
 # level drives only buffers, clock gates and partition clock pins.
 set pending [lmap port [list $clock_port pclk] {[$block findBTerm $port] getNet}]
 set traced {}
-set upper 0
+set upper {}
 while {[llength $pending]} {
   set pending [lassign $pending net]
   if {[dict exists $traced $net]} {
@@ -442,13 +442,27 @@ while {[llength $pending]} {
   }
   if {$tree && !$leaf} {
     assign_ndr -ndr clock_double_spacing -net [$net getName]
-    incr upper
+    lappend upper $net
   }
 }
-puts "cts: [dict size $traced] clock nets, clock_double_spacing on $upper above the leaf level"
+puts "cts: [dict size $traced] clock nets, clock_double_spacing on [llength $upper] above the leaf level"
+
+# Spread the trunk cells
+# In clean-10, 70 clock segments ran below M6 after the trunk route, where the windows below the trunk
+# around the pins of neighbouring trunk cells joined: along the delay lines, among the root buffers of
+# the gated trees (the coefficient memory's, the APB's), and in the hub beside the notch. Each delay
+# line and clock gate now stands in one row with the buffers it drives alone, and no two trunk cells
+# stand within two window reaches of each other.
+source flow/trunk_cells.tcl
+set trunk_cells [spread_trunk_cells $block $upper [ord::microns_to_dbu [expr {$trunk_window + $trunk_window_gap}]] \
+  [ord::microns_to_dbu $trunk_spread_radius]]
 
 # Legalize
+# The trunk cells are released once the others stand clear of them.
 detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Repair against the built tree
@@ -473,6 +487,19 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_figures "repaired"
+
+# Size up the slow clock leaves
+# The ECO sized one in clean-10 and routed its input net, above the leaf level, again with the signal
+# nets: 9 clock segments ran below M6 on it and on the leaf. Sized here, the trunk route takes it.
+# (Sized in global route's incremental session instead, the next repair stopped on EST-0104.)
+set sized [top_size_clock_leaves $block $partition $clock_leaf_slew $clock_leaf_buffer]
+puts "cts: [llength $sized] clock leaf drivers sized up to $clock_leaf_buffer: $sized"
+if {[llength $sized]} {
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_clock_figures "leaves sized"
+}
 
 # Report
 set report $build_dir/4_2_cts.rpt

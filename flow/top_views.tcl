@@ -274,3 +274,40 @@ proc top_clean_instance_names {block} {
   }
   return $renamed
 }
+
+# Size up the drivers of slow clock leaves
+# A leaf of the register tree spanned 92 x 89 um of the hub, and its clock pins reached 104 ps of slew
+# at TT against 60 (eco-top-2's first sign-off). Splitting it clocked its far half 28 ps later and
+# broke hold by 18 ps at FF, so the leaf's driver takes the strongest buffer instead, where a leaf
+# that drives only registers and SRAMs has a clock pin over the threshold at SS. Returns each sized
+# driver with its worst slew.
+proc top_size_clock_leaves {block partition threshold buffer} {
+  set sized {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    set plain 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$master getName] eq $partition || !([$master isSequential] || [$master isBlock])} {
+        set plain 0
+      } else {
+        set slew [get_property [get_pins [$iterm getName /]] slew_max]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+    }
+    if {$plain && $driver ne "" && $worst > $threshold && [string match BUF* [[$driver getMaster] getName]]
+        && [[$driver getMaster] getName] ne $buffer} {
+      replace_cell [$driver getName] $buffer
+      lappend sized [list [$driver getName] [format %.1f $worst]]
+    }
+  }
+  return $sized
+}

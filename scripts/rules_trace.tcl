@@ -38,42 +38,7 @@ proc setting {name} {
   return [string trim $value "{} "]
 }
 
-# Walk a net's wire shapes
-proc net_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set db_shape [$path_shape cget -shape]
-      if {[$db_shape isVia]} {
-        set via [$db_shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$db_shape getVia]
-        }
-        set point [$path_shape cget -point]
-        foreach via_box [$via getBoxes] {
-          set layer [$via_box getTechLayer]
-          if {[$layer getType] ne "ROUTING"} {
-            continue
-          }
-          lappend shapes [list [$layer getName] [expr {[$point getX] + [$via_box xMin]}] \
-            [expr {[$point getY] + [$via_box yMin]}] [expr {[$point getX] + [$via_box xMax]}] \
-            [expr {[$point getY] + [$via_box yMax]}]]
-        }
-      } else {
-        lappend shapes [list [[$path_shape cget -layer] getName] {*}[box_of $db_shape]]
-      }
-    }
-  }
-  return $shapes
-}
+source flow/rules.tcl
 
 read_db $::env(RULES_DB)
 set block [ord::get_db_block]
@@ -157,8 +122,9 @@ foreach net [$block getNets] {
     continue
   }
   set kind [expr {[dict exists $trunk_nets [$net getName]] ? "clock" : "signal"}]
-  foreach shape [net_shapes $net] {
-    lassign $shape name x0 y0 x1 y1
+  foreach shape [rules_wire_shapes $net] {
+    lassign $shape layer x0 y0 x1 y1
+    set name [$layer getName]
     if {[dict exists $watched $name]} {
       dict lappend watched $name [list $kind [$net getName] [list $x0 $y0 $x1 $y1]]
     }
@@ -193,8 +159,9 @@ dict for {name shapes} $watched {
 }
 
 # Describe each segment
+set classes {}
 set output [open $::env(TRACE_OUT) w]
-puts $output [join {net driver sinks layer length_um x0 y0 x1 y1 own_pins other_pins own_pin_distance_um
+puts $output [join {net driver sinks layer length_um x0 y0 x1 y1 class own_pins other_pins own_pin_distance_um
   above_layer usable_tracks occupants} \t]
 foreach segment $segments {
   lassign $segment name layer x0 y0 x1 y1 length
@@ -235,6 +202,18 @@ foreach segment $segments {
       }
     }
   }
+  # Class the segment by the pin zones it enters
+  if {[llength $other]} {
+    set class "another net's pin zone"
+  } elseif {[llength $own] > 1} {
+    set class "between its own pins"
+  } elseif {[llength $own] == 1} {
+    set class "beyond its own pin's zone"
+  } else {
+    set class "away from any pin"
+  }
+  dict incr classes $class
+
   set nearest ""
   foreach iterm [$net getITerms] {
     lassign [box_of [$iterm getBBox]] px0 py0 px1 py1
@@ -302,9 +281,12 @@ foreach segment $segments {
     }
     lappend occupants "[microns $track]: [expr {[dict size $found] ? [join [dict keys $found] {, }] : {free}}]"
   }
-  puts $output [join [list $name $driver $sink_text $layer $length {*}[lmap value $box {microns $value}] \
+  puts $output [join [list $name $driver $sink_text $layer $length {*}[lmap value $box {microns $value}] $class \
     [join $own " "] [join $other " "] [format %.3f [expr {$nearest / $dbu}]] $above [join $usable " "] \
     [join $occupants "; "]] \t]
 }
 close $output
+dict for {class count} $classes {
+  say "$count segments: $class"
+}
 say "wrote $::env(TRACE_OUT)"

@@ -1,0 +1,156 @@
+Clock layers
+============
+
+The SoC's rules put every clock net above the leaf level on M5 and M6 in the
+partition and on M6 and M7 at the top, at double spacing. The rules check
+(``scripts/rules_check.tcl``) allows lower-layer wire only within 1.0 um of
+one of the net's own pins, as pin access. Release 1.1 (``clean-10``) left
+43 segments below M5 in the partition and 78 below M6 at the top. The three
+attempts before it (trunk routed alone, straps spread, lower layers blocked
+but for windows round the trunk pins) worked on the router. This record
+traces each segment first and fixes the causes that the trace shows.
+
+Trace
+-----
+
+``scripts/rules_trace.tcl`` reads the rules check's full listing
+(``RULES_LISTED=1000``) and the routed database, and gives each segment its
+net's driver and sinks, the pin zones (1.0 um round a pin) that it enters,
+its distance from its own pins, and what covers the clock-usable tracks of
+the trunk layer above it (straps, other clock nets, signal nets). It was run
+on the final databases of ``clean-10``, and the rules check also on each
+level's trunk-stage, route and ECO databases.
+
+========================================= ======= ================================= ============
+Partition, ``clean-10``                   Count   Where the segment lies            Longest (um)
+========================================= ======= ================================= ============
+register file gates and their root nets   29      another trunk net's pin zone      2.03
+unit gate roots (ALU, MAC, LSU, operand)  7       5 in another net's zone, 2        1.68
+                                                  between two pins of its own net
+main tree and delay line                  4       another trunk net's pin zone      1.50
+return buffer gate roots                  3       another trunk net's pin zone      2.27
+total                                     43
+========================================= ======= ================================= ============
+
+Every segment already stands in the trunk stage's database, and the route
+and the ECO keep them. Reading the placement showed the cause. The
+register file has 24 registers, each behind its own clock gate, and the
+tree builder gave each gated subtree the same shape: the gate, a root
+buffer beside it, and four first-level buffers at the centroids of the
+register's four quadrants. Since every register's bits are spread alike
+over the same 50 x 27 um, the 24 subtrees stacked: the gates and root
+buffers of each group of eight registers stood within 2 x 3 um, and the
+eight first-level buffers of a quadrant within 3 x 3 um, in twelve such
+clusters. The windows that the trunk stage leaves open below M5 round each
+trunk pin joined across a cluster, and a trunk net passing through it ran
+M3 or M4 jogs in a neighbour's window, 1.4 to 6.9 um from its own pins.
+Above those spots the clock-usable M5 and M6 tracks (one in four, between
+the reserved tracks) were taken by straps and by the other 23 subtrees'
+trunks. The two segments between pins of one net lie on two-pin nets
+whose pins stood 1.2 to 1.4 um apart in neighbouring rows, where the
+joined windows let the router link them below M5.
+
+========================================= ======= ================================= ============
+Top, ``clean-10``                         Count   Where the segment lies            Longest (um)
+========================================= ======= ================================= ============
+hub, network, input buffer, DMA and flag  23      another trunk net's pin zone      4.12
+gates
+delay lines into the register tree        13      another trunk net's pin zone      1.46
+register tree nets that the ECO routed    12      5 away from any pin, 7 in         12.02
+                                                  another net's zone
+coefficient memory gate roots             11      6 in another net's zone, 5        1.91
+                                                  between two pins of its own net
+partition clock driver                    10      another trunk net's pin zone      1.97
+                                                  (beside the notch)
+APB clock and APB gates                   9       another trunk net's pin zone      1.84
+total                                     78
+========================================= ======= ================================= ============
+
+At the top the trunk stage left 70. The first ECO pass sized up the driver
+of one register-tree leaf, ``clkbuf_leaf_4_clk``, whose clock pins read
+115.4 ps of slew at SS on sign-off's extraction, and routed that buffer's
+input net ``clknet_1_0_0_clk`` and its output net again with the signal
+nets and no lower layer blocked: 9 segments came new, one of them 12.0 um
+of M4. The other 69 have the partition's cause. The delay lines that
+balance the register tree against the partitions stand as rows of abutting
+buffers whose windows make one corridor, the coefficient memory's root
+buffers stand in pairs, and beside the notch the partition driver's net
+runs past the hub's and the read network's gates and buffers. The
+partition's clock pin is on M4, like its other pins, two layers below the
+top's trunk, so each of the four drops from M6 to it is pin access. None of
+the 78 lies within a partition pin's allowance: the driver net's 10
+segments lie 20 to 28 um from its pins.
+
+Pictures of a typical spot at each level, from ``clean-10``'s final DEF by
+``scripts/clock_spot_image.py`` (the net's trunk wires blue, its wires below
+the trunk red, the other clock nets' wires grey):
+
+* ``doc/images/clock_spot_picrite_cluster_clean10.png``:
+  ``clknet_0_regfile.gen_register[9].gate.gated_clk`` at (23, 21) to
+  (30, 28) um, dropping from M5 to an M3 and M4 detour through the windows of
+  the register 11 subtree's first-level buffer.
+* ``doc/images/clock_spot_picrite_clean10.png``: ``clock_partitions`` at
+  (204.5, 112) to (213.5, 121) um, beside the notch, on M3 to M5 through the
+  windows of the read network's gate and root buffer.
+
+Fix
+---
+
+Each cause is fixed where it arises.
+
+* Spread trunk cells (``flow/trunk_cells.tcl``, called by both levels'
+  clock stages once the clock rule is on). Every cell with a pin on a net
+  above the leaf level keeps a zone of 1.0 um (the window's reach plus the
+  gap below) round it that no other trunk cell's zone enters. A cell that
+  drives the next one alone (a clock gate and its root buffer, a delay
+  line) forms one chain, seated in one row with a site between cells, so
+  that the net between them stays within pin access. A unit stays where
+  it is when its zone is free and otherwise takes the nearest free place on
+  the site grid within 20 um. The cells are FIRM while the others are
+  legalized round them and are released afterwards.
+* Parted windows (``rules_trunk_windows`` in ``flow/rules.tcl``). Each trunk
+  pin's window below the trunk is cut back midway towards any other pin's
+  window, of its own net or another, so that 0.1 um stays between them.
+  The pins of one cell and of cells that abut in a row keep one window.
+* Clock leaves sized before the trunk route (``top_size_clock_leaves`` in
+  ``flow/top_views.tcl``, called by ``flow/top_cts.tcl`` and by the ECO).
+  The top's clock stage sizes the leaf drivers whose clock pins read over
+  75 ps at SS on placement parasitics, so the trunk stage routes their
+  input nets. Sizing them in global route's incremental session instead
+  stopped the next repair on EST-0104.
+
+Trials
+------
+
+The clock, global route and trunk stages were run on copies of
+``clean-10``'s build at the trial's commit (6 to 12 threads, outside the
+build folder), and the rules check read each trunk-stage database.
+
+================================================ =========== ===========
+Trunk stage                                      Partition   Top
+================================================ =========== ===========
+``clean-10``                                     43          70
+parted windows alone                             116 router  10 router
+                                                 violations  violations
+                                                 left, run   left, run
+                                                 stopped     stopped
+spread cells, parted windows (``trial-11``)      19          25
+================================================ =========== ===========
+
+With the windows parted but the cells still clustered, the trunk route
+could not settle: after 15 passes the partition still had 106 violations,
+mostly M4 spacing and end-of-line keep-out, and the top's stayed at 8 to 10
+over its last five passes. Once the cells were spread it reached no violation in three
+passes at both levels. The partition's clock stage then read a skew of
+38.5 ps and an insertion of 251.5 ps at SS after repair, against 33.1 and
+243.3 ps in ``clean-10``, and global route ended at +4.8 ps of setup and
+-1.7 ps of hold after repair, against -0.8 and +1.6 ps.
+
+The 19 segments left in the partition's trial are all jogs of 0.04 to
+1.97 um on M3 and M4 inside another trunk pin's window, where the net
+passes over the window on M5 and steps down to change tracks. Routing such
+nets again with only their own windows open was tried in two ways and
+dropped. In the session of the first route, a second detailed route wrote
+the same wires again. In a session of its own, the routed nets' wires met
+the new obstructions in 2,716 violations at the first pass. The trunk stage
+now counts these nets in its log.
