@@ -184,9 +184,11 @@ if {$repair} {
     puts "eco: [llength $ported] ports buffered: $ported"
 
     # Size up the slow clock leaves
-    # The clock stage sizes the leaves that it finds slow, ahead of the trunk route. One that only
-    # sign-off's extraction finds slow is sized here, and its input net, above the leaf level, is then
-    # routed again with the signal nets and no lower layer blocked.
+    # The driver's input net, above the leaf level, is then routed again with the signal nets and no
+    # lower layer blocked (9 clock segments below M6 in clean-10). Sized in the clock stage instead,
+    # on placement parasitics, the leaf clocked the top's registers earlier, global route's hold repair
+    # put two more buffers on bundle_valid's path into u_cluster2, and its setup fell from +10.7 to
+    # -14.6 ps.
     set sized [top_size_clock_leaves $block $partition $clock_leaf_slew $clock_leaf_buffer]
     puts "eco: [llength $sized] clock leaf drivers sized up to $clock_leaf_buffer: $sized"
   }

@@ -141,8 +141,8 @@ set clock_route_layers {M6 M7}
 set trunk_window 0.9
 set trunk_window_gap 0.1
 set trunk_spread_radius 20.0
-# A clock leaf that drives only registers and SRAMs gets the strongest buffer
-# where a clock pin has more slew than this at SS. At 100 ps the trial
+# In the ECO, a clock leaf that drives only registers and SRAMs gets the
+# strongest buffer where a clock pin has more slew than this at SS. At 100 ps the trial
 # model-slew-1 left one leaf pin at 64.7 ps at TT against sign-off's 60. The
 # tree is 1.32 times as slow at SS as at TT (eco-top-5's insertion, 367.6
 # against 278.9 ps), so 60 ps at TT is about 79 at SS, and 75 ps leaves a

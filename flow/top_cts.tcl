@@ -488,19 +488,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_figures "repaired"
 
-# Size up the slow clock leaves
-# The ECO sized one in clean-10 and routed its input net, above the leaf level, again with the signal
-# nets: 9 clock segments ran below M6 on it and on the leaf. Sized here, the trunk route takes it.
-# (Sized in global route's incremental session instead, the next repair stopped on EST-0104.)
-set sized [top_size_clock_leaves $block $partition $clock_leaf_slew $clock_leaf_buffer]
-puts "cts: [llength $sized] clock leaf drivers sized up to $clock_leaf_buffer: $sized"
-if {[llength $sized]} {
-  detailed_placement
-  check_placement -verbose
-  estimate_parasitics -placement
-  report_clock_figures "leaves sized"
-}
-
 # Report
 set report $build_dir/4_2_cts.rpt
 file delete $report

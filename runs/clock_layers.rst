@@ -96,7 +96,7 @@ the trunk red, the other clock nets' wires grey):
 Fix
 ---
 
-Each cause is fixed where it arises.
+Two of the three causes are fixed where they arise.
 
 * Spread trunk cells (``flow/trunk_cells.tcl``, called by both levels'
   clock stages once the clock rule is on). Every cell with a pin on a net
@@ -112,12 +112,18 @@ Each cause is fixed where it arises.
   pin's window below the trunk is cut back midway towards any other pin's
   window, of its own net or another, so that 0.1 um stays between them.
   The pins of one cell and of cells that abut in a row keep one window.
-* Clock leaves sized before the trunk route (``top_size_clock_leaves`` in
-  ``flow/top_views.tcl``, called by ``flow/top_cts.tcl`` and by the ECO).
-  The top's clock stage sizes the leaf drivers whose clock pins read over
-  75 ps at SS on placement parasitics, so the trunk stage routes their
-  input nets. Sizing them in global route's incremental session instead
-  stopped the next repair on EST-0104.
+The ECO's class was not fixed. Sizing the slow leaves in the top's clock
+stage (``top_size_clock_leaves``, now shared by the clock stage's trial and
+the ECO in ``flow/top_views.tcl``), on placement parasitics, sized the same
+leaf, ``clkbuf_leaf_4_clk`` at 111.5 ps, but its registers were then clocked
+earlier, the mean register arrival that the port budgets count from fell by
+about 15 ps at global route, and global route's hold repair put two more
+buffers on ``bundle_valid``'s path into ``u_cluster2``: its setup fell from
++10.7 ps (spread cells alone) to -14.6 ps at global route. That path is the
+top's thinnest at sign-off (+1.6 ps in ``clean-10``), so the sizing stays in
+the ECO. Routing the ECO's changed trunk nets again within their own
+windows, as a second detailed route in the ECO's session, wrote the same
+wires again (78 segments, as before).
 
 Trials
 ------
@@ -144,7 +150,9 @@ over its last five passes. Once the cells were spread it reached no violation in
 passes at both levels. The partition's clock stage then read a skew of
 38.5 ps and an insertion of 251.5 ps at SS after repair, against 33.1 and
 243.3 ps in ``clean-10``, and global route ended at +4.8 ps of setup and
--1.7 ps of hold after repair, against -0.8 and +1.6 ps.
+-1.7 ps of hold after repair, against -0.8 and +1.6 ps. At the top, 172 of
+263 units moved, up to 19.4 um, and global route ended at +10.7 ps of setup
+and +9.1 ps of hold after repair, against +8.8 and +10.0 ps.
 
 The 19 segments left in the partition's trial are all jogs of 0.04 to
 1.97 um on M3 and M4 inside another trunk pin's window, where the net
