@@ -54,11 +54,14 @@ $(KIT_DIR)/%.lib: $(KIT)/lib/NLDM/%.lib.gz
 
 # Temporary folder of one tool step: $(call fresh_temporary,NAME) COMMAND
 # Yosys keeps ABC's Liberty cache in TMPDIR, and of two synthesis runs that shared /tmp one read its
-# Liberty without the cache. Each tool step runs with build/LEVEL/tmp/NAME, emptied first, so that no run
-# reads what another left there. The path is absolute, since a tool may change folder. The sign-off
-# command gives ABC /tmp because ABC hung on a long TMPDIR; the partition's synthesis with one of 180
-# characters wrote the same netlist as with /tmp.
-temporary_folder = $(abspath $(BUILD)/tmp/$(1))
+# Liberty without the cache. Each tool step runs with a folder of its own build, emptied first, so that
+# no run reads what another left there. The folder lies under /tmp, named by a hash of the build
+# folder's absolute path, because ABC hung once with TMPDIR in the build folder (43 characters): its
+# output written, it waited on its input pipe for 37 minutes. The sign-off command gives ABC /tmp for
+# the same reason. The partition's synthesis with a TMPDIR of 180 characters wrote the same netlist as
+# with /tmp.
+BUILD_KEY := $(shell printf %s $(abspath $(BUILD)) | md5sum | cut -c1-8)
+temporary_folder = /tmp/picrite-$(BUILD_KEY)/$(1)
 fresh_temporary = rm -rf $(call temporary_folder,$(1)); mkdir -p $(call temporary_folder,$(1)); \
 	TMPDIR=$(call temporary_folder,$(1))
 

@@ -150,7 +150,7 @@ own_folders() {
     echo "stamps_bad: no tool call recorded in $1"
     return 1
   fi
-  strays=$(grep -v -E " TMPDIR=$PWD/$work/[a-z_]+/tmp/[0-9a-z_]+ present\$" $1)
+  strays=$(grep -v -E " TMPDIR=/tmp/picrite-[0-9a-f]{8}/[0-9a-z_]+ present\$" $1)
   if [[ -n $strays ]]; then
     echo "stamps_bad: $(grep -c . <<< "$strays") tool calls ran without a temporary folder of their build, first:\
  $(head -1 <<< "$strays" | cut -c1-160)"
