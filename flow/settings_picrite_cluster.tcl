@@ -74,10 +74,15 @@ set min_route_layer M2
 set max_route_layer M6
 set clock_route_layers {M5 M6}
 # Below the trunk each trunk pin keeps a window of this reach, inside the
-# rules check's 1 um pin-access allowance, and windows stay this far apart
+# rules check's 1 um pin-access allowance. Parting the windows (a gap above 0)
+# and spreading the trunk cells (a radius above 0, in um) are off: with both
+# on, clean-11 cut the partition's clock segments below M5 from 43 to 19, but
+# the new partition's model put more hold buffers on the top's
+# bundle_valid path and the top's ECO ended 31 ps short of setup
+# (runs/clock_layers.rst).
 set trunk_window 0.9
-set trunk_window_gap 0.1
-set trunk_spread_radius 20.0
+set trunk_window_gap 0
+set trunk_spread_radius 0
 
 # Placement
 set place_density 0.60

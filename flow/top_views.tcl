@@ -303,8 +303,7 @@ proc top_size_clock_leaves {block partition threshold buffer} {
         }
       }
     }
-    if {$plain && $driver ne "" && $worst > $threshold && [string match BUF* [[$driver getMaster] getName]]
-        && [[$driver getMaster] getName] ne $buffer} {
+    if {$plain && $driver ne "" && $worst > $threshold && [string match BUF* [[$driver getMaster] getName]]} {
       replace_cell [$driver getName] $buffer
       lappend sized [list [$driver getName] [format %.1f $worst]]
     }

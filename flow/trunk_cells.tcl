@@ -1,6 +1,7 @@
 # Trunk cell placement
 
 # Spread the cells on the trunk nets
+# A radius of 0 leaves every cell where it is.
 # Each cell with a pin on one of the nets, or a chain of such cells where
 # each drives the next alone, keeps a zone of reach around it that no other
 # unit's zone enters, so that the windows below the trunk around their pins
@@ -10,6 +11,11 @@
 # then by name, and every cell ends FIRM, so that legalization moves the
 # other cells round them.
 proc spread_trunk_cells {block nets reach radius} {
+  if {$radius <= 0} {
+    puts "cts: trunk cells not spread"
+    return {}
+  }
+
   # Collect the units
   set cells {}
   foreach net $nets {
