@@ -100,8 +100,10 @@ NEEDS=top_build step bumps same_sources
 NEEDS=top_build step signoff_top verdict signoff/picrite.toml $out/picrite
 
 # Own checks
-NEEDS=top_build step rules_top make rules LEVEL=picrite
-NEEDS=top_build step flat_timing make flat LEVEL=picrite
+# The top's targets name the routed partition as the abstract's source, as its build did: without it
+# make takes the placed partition, whose abstract differs, and builds the top again from synthesis.
+NEEDS=top_build step rules_top make rules LEVEL=picrite PARTITION_DB=build/picrite_cluster/6_final.odb
+NEEDS=top_build step flat_timing make flat LEVEL=picrite PARTITION_DB=build/picrite_cluster/6_final.odb
 NEEDS=top_build step scan_shift_top scripts/scan_shift_sim.sh --level picrite \
   --netlist build/picrite/6_final.odb --partition-netlist build/picrite_cluster/6_final.odb \
   --work $out/scan_picrite
