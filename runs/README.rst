@@ -289,3 +289,33 @@ The record of each run is the file named in the first column.
      - 0
      - 0 at both levels; rules check 43 (partition) and 78 (top) clock segments below the trunk layers
      - partition equal to ``clean-8``'s byte for byte; top 2,284.3 um2 of cells, 328,004 um of wire
+   * - ``clean-11`` (``release.rst``, ``clock_layers.rst``)
+     - b1e25a8
+     - both
+     - ``make signoff`` from a clean clone, trunk cells spread and windows parted: partition SIGNOFF PASS (28 checks); the top's second ECO pass stopped on RSZ-0074
+     - partition +8.2; top -87.0 after detailed route, -31.4 before ECO pass 2
+     - n/a
+     - partition +4.8
+     - 0
+     - rules check 19 (partition), 37 (top, route and first ECO)
+     - partition 3,220.5 um2 of cells
+   * - ``trial-12`` (``clock_layers.rst``)
+     - 9e854fa
+     - both
+     - ``make signoff`` at 6 threads, the same features: as ``clean-11``
+     - partition +8.2; top -87.0 after detailed route, -35.3 before ECO pass 2
+     - n/a
+     - partition +4.8
+     - 0
+     - rules check 19 (partition)
+     - partition 3,220.5 um2 of cells
+   * - ``clean-12`` (``release.rst``)
+     - 018d8eb
+     - both
+     - ``make signoff`` from a clean clone and an empty build folder, features off: SIGNOFF PASS at both levels (28 and 29 checks, lock passed); the top's rules check, flat timing and scan shift failed on a rebuild that make started, and were run again after 3c24012 (rules 78, flat and scan shift pass)
+     - partition +11.1, top +1.6 (sign-off); flat +13.6
+     - 0
+     - partition +5.6, top +5.4 (FF, sign-off); flat +4.5
+     - 0
+     - 0 at both levels; rules check 43 and 78
+     - every figure equal to ``clean-10``'s

@@ -162,3 +162,50 @@ dropped. In the session of the first route, a second detailed route wrote
 the same wires again. In a session of its own, the routed nets' wires met
 the new obstructions in 2,716 violations at the first pass. The trunk stage
 now counts these nets in its log.
+
+Release runs
+------------
+
+``clean-11`` (commit b1e25a8, ``make signoff NUM_THREADS=8`` in a fresh
+clone and an empty build folder, from 06:33 UTC) built both features from
+synthesis. A trial of commit 9e854fa at 6 threads (``trial-12``, the same
+flow with the temporary folders outside the build) ended alike, figure for
+figure where both were read.
+
+=================================== ================ =================================
+Figure                              ``clean-10``     ``clean-11`` (``trial-12``)
+=================================== ================ =================================
+partition sign-off                  PASS             PASS, 28 passed
+partition setup, hold               +11.1, +5.6 ps   +8.2, +4.8 ps
+partition cell area, wire           3,206.8 um2,     3,220.5 um2, 166,930 um
+                                    165,340 um
+partition clock, flow's report      40.9 ps skew,    48.8 ps skew, 244.4 ps insertion
+at SS                               240.1 ps         (budgets 50 and 260)
+partition segments below M5         43               19
+top setup after detailed route      n/a              -87.0 ps (``bundle_valid`` into
+                                                     ``u_cluster2/adv``)
+top setup before ECO pass 2         n/a              -31.4 ps (-35.3 ps)
+top build                           finished         stopped in ECO pass 2 on
+                                                     RSZ-0074
+top segments below M6               78               37 at the route and the first ECO
+=================================== ================ =================================
+
+The 19 partition segments are jogs inside another trunk pin's window:
+12 on the register file's root nets, 4 on the return buffers' and 3 on
+the main tree. The top failed on its thinnest path. The new partition's
+model gives ``adv`` other setup and hold times, its registers' clock having
+moved with the spread cells, and the top's hold repair put six buffers on
+the path where ``clean-10`` has two, on ``advance_next``, which drives ``adv`` of all four
+partitions from ``bundle_valid`` through the step control, and its setup
+to ``u_cluster2`` went. ECO pass 1 won back 52 to 56 ps. Pass 2's
+``repair_timing`` then stopped on RSZ-0074: it found a route to only one
+of two pins of net ``_03598_``, driven by ``_14538_``, on that path. A
+fix at that cause was not made: it needs the top to drive the four ``adv``
+inputs from their own cells, or the partition's ``adv`` registers clocked
+as before, and a run of its own. The trunk-cell spreading and the parted
+windows are therefore off at both levels (``trunk_spread_radius 0``,
+``trunk_window_gap 0``), and ``clean-12`` (commit 018d8eb) rebuilt release
+1.1 with every figure unchanged, 43 and 78 segments among them.
+
+* ``doc/images/clock_spot_picrite_cluster.png``: a spot of ``clean-11``'s
+  partition with the cells spread, drawn as the pictures above.

@@ -19,8 +19,13 @@ ended `SIGNOFF PASS picrite_cluster: 27 passed` and `SIGNOFF PASS picrite:
 28 passed` (the lock check is not applicable outside the project's own
 folder), with 18 of the project's 20 steps passing, flat timing among them.
 The design is not signed off as a whole: the rules check stays open at both
-levels (clock segments below the trunk layers), after the three attempts
-listed in `signoff/pending`.
+levels (clock segments below the trunk layers), after the four attempts
+listed in `signoff/pending`. Run `clean-12` (commit 018d8eb, 8 threads, a
+clean clone and an empty build folder) built release 1.1's design again
+with the content stamps and the temporary folders, and every figure below
+came out equal to `clean-10`'s; its top-level rules check, flat timing and
+scan shift were run again on its final databases after the fix of 3c24012
+(`runs/release.rst`). Release 1.2 was not reached.
 
 ## RTL freeze
 
@@ -96,7 +101,10 @@ Closed:
   extraction of the first pass's routed result, with a 10 ps hold margin at
   the registers that the input ports reach (`runs/release.rst`);
 * stage stamps that hash only what each stage reads (its scripts and the
-  settings values they name, `scripts/stage_inputs.tcl`), and every
+  settings values they name, `scripts/stage_inputs.tcl`), the top's
+  abstract, the rules check, the ECO and the stream on content too, and a
+  temporary folder of each build's own for every tool step
+  (`tests/cases/stamps_bad.sh`), and every
   port-buffer rule in `flow/port_buffers.tcl`;
 * scan shift through every chain, and the project's own checks, each seen to
   fail on a bad input.
@@ -105,9 +113,14 @@ Open, each with its figure and cause in `signoff/pending` and
 `runs/release.rst`:
 
 * the rules check: 43 clock segments below M5 in the partition and 78 below
-  M6 at the top in `clean-10` (52 in `clean-8`), after three attempts (trunk
-  alone, straps spread, lower layers blocked but for pin windows)
-  (`rules_check`).
+  M6 at the top in `clean-10` and `clean-12` (52 in `clean-8`), each traced
+  to its net, driver and cause in `runs/clock_layers.rst`
+  (`scripts/rules_trace.tcl`). Three attempts worked on the router (trunk
+  alone, straps spread, lower layers blocked but for pin windows); the
+  fourth spread the trunk cells and parted their windows, which left 19 in
+  the partition (`clean-11`) but cost the top's `bundle_valid` path into
+  `u_cluster2` its setup (-31.4 ps, the second ECO pass stopped on
+  RSZ-0074), so both features are off (`rules_check`).
 
 ## Release 1.1
 
@@ -159,7 +172,7 @@ Python 3. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make rules LEVEL=...` | the rules check of a routed level |
 | `make abstract final LEVEL=picrite PARTITION_DB=build/picrite_cluster/6_final.odb` | the top to GDS on the routed partition's abstract, with two ECO passes: the first repairs from sign-off's extraction of the routed top in `build/picrite/eco_rc/`, the second from its extraction of the first pass's result in `build/picrite/eco_rc2/` (`make final ECO=1` stops after the first) |
 | `make flat LEVEL=picrite` | flat timing through the hierarchy, both modes at SS and FF, with insertion and skew over every register |
-| `make signoff` | both levels from a clean checkout to GDS with their hand-off views, the sign-off command on each (the partition's beside the top's build), the rules check, flat timing, scan shift, reset and target checks (about three hours at 8 threads) |
+| `make signoff` | both levels from a clean checkout to GDS with their hand-off views, the sign-off command on each (the partition's beside the top's build), the rules check, flat timing, scan shift, reset and target checks (2 h 28 min for `clean-12` and 2 h 50 min for `clean-10` at 8 threads on this kind of machine; 5 h 02 min for a run of 6badc76 at 8 threads on a slower one) |
 | `signoff run signoff/picrite.toml --only lock,design,bench` | the testbench under the sign-off tool |
 | `scripts/reset_sim.sh` | the four-state reset simulation and the reset edge check |
 | `tests/cases/rules_bad.sh` | the rules check on its clean and bad cases |
