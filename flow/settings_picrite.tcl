@@ -136,14 +136,15 @@ set min_route_layer M2
 set max_route_layer M7
 set clock_route_layers {M6 M7}
 # Below the trunk each trunk pin keeps a window of this reach, inside the
-# rules check's 1 um pin-access allowance, and windows stay this far apart.
-# Trunk cells move up to the radius (um) to keep their windows apart. The
-# partition keeps both off, because its spread cells moved the clock of its
-# adv registers and the top's bundle_valid path into u_cluster2 then missed
-# setup (clean-11, runs/clock_layers.rst).
+# rules check's 1 um pin-access allowance. Parting the windows (a gap above 0)
+# and spreading the trunk cells (a radius above 0, in um) are off: with both
+# on, clean-11 cut the partition's clock segments below M5 from 43 to 19, but
+# the new partition's model put more hold buffers on the top's
+# bundle_valid path and the top's ECO ended 31 ps short of setup
+# (runs/clock_layers.rst).
 set trunk_window 0.9
-set trunk_window_gap 0.1
-set trunk_spread_radius 20.0
+set trunk_window_gap 0
+set trunk_spread_radius 0
 # In the ECO, a clock leaf that drives only registers and SRAMs gets the
 # strongest buffer where a clock pin has more slew than this at SS. At 100 ps the trial
 # model-slew-1 left one leaf pin at 64.7 ps at TT against sign-off's 60. The
