@@ -319,3 +319,33 @@ The record of each run is the file named in the first column.
      - 0
      - 0 at both levels; rules check 43 and 78
      - every figure equal to ``clean-10``'s
+   * - ``clean-13`` (``release.rst``), release 1.2
+     - c341d8d
+     - both
+     - ``make signoff`` from a clean clone and an empty build folder: SIGNOFF PASS at both levels (28 and 29 checks, lock passed); 18 of the project's 20 steps pass, the rules checks failing; release bars applied
+     - partition +11.1, top +1.6 (sign-off); flat +13.6
+     - 0
+     - partition +5.6, top +5.4 (FF, sign-off); flat +4.5
+     - 0
+     - 0 at both levels; rules check 43 and 78
+     - every figure equal to ``clean-12``'s
+   * - ``clean-14`` (``clock_layers.rst``)
+     - 69b1a4e
+     - both
+     - ``make signoff`` at 6 threads, the top's trunk cells spread and windows parted: SIGNOFF PASS at both levels; flat timing failed on skew (149.2 ps at SS)
+     - partition +11.1, top +2.8 (sign-off); flat +13.5
+     - 0
+     - partition +5.6, top +3.1 (FF, sign-off); flat +3.1
+     - 0
+     - 0 at both levels; rules check 43 and 69
+     - top 2,270.7 um2 of cells, 325,688 um of wire
+   * - ``partition-adv`` (``clock_layers.rst``)
+     - c341d8d with both features on in the partition
+     - partition
+     - synthesis to global route on a copy of ``clean-13``'s partition build, stopped there: ``adv``'s path through the partition's hold cells 126.2 ps at SS against 107.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placement equal to ``clean-13``'s byte for byte

@@ -209,3 +209,97 @@ windows are therefore off at both levels (``trunk_spread_radius 0``,
 
 * ``doc/images/clock_spot_picrite_cluster.png``: a spot of ``clean-11``'s
   partition with the cells spread, drawn as the pictures above.
+
+The partition's padding on ``adv``
+----------------------------------
+
+A trial (``partition-adv``) on a copy of ``clean-13``'s partition build (its synthesis,
+placement and scan databases equal byte for byte), with both features on
+in the partition alone, was run through its trunk stage at 4 threads
+and stopped in detailed route. Timing the two global-route databases at SS with their
+global-route parasitics (``report_checks -to advance$_DFF_P_/D -path_delay
+min``) shows where ``adv`` changes. Its register keeps its leaf
+(``clkbuf_2_3__f_clk_regs``) and its clock arrival (260.3 ps, against
+261.9 ps with the features on), but the partition's own hold repair puts
+two delay cells between the pin and the register, and they take 107.9 ps
+in ``clean-13`` and 126.2 ps with the features on::
+
+  clean-13                                  features on
+   72.08   75.37 ^ hold2837/Y (HB4xp67)      84.10   87.62 ^ hold2918/Y (HB4xp67)
+   32.19  107.56 ^ grt_hold_1303820/Y        38.22  125.85 ^ grt_hold_2684056/Y
+    0.29  107.86 ^ advance$_DFF_P_/D          0.33  126.18 ^ advance$_DFF_P_/D
+
+The partition pads every input for an outside path of no delay at the
+mean clock arrival, which sign-off's port entry binds (an input's
+``-min`` may not exceed 0). ``adv`` comes from the farthest cell of the
+top, so its outside path is long, and the same padding that serves a short
+input costs the top's thinnest path its setup. With the cells spread, the
+register sits 2.4 um lower and the first delay cell's load grew. That is
+about 18 ps of the 75.5 ps by which ``clean-11``'s top fell behind
+``clean-13``'s after detailed route (-87.0 against -11.5 ps); the rest came
+with the top's own hold buffers on ``advance_next`` and was not traced
+further. The next step, not yet tried, is to meet ``adv``'s hold inside the
+partition by its register's clock (an earlier leaf) in place of delay cells.
+
+The top's features alone (``clean-14``)
+---------------------------------------
+
+``clean-14`` is ``make signoff NUM_THREADS=6`` on commit 69b1a4e in a fresh
+clone and an empty build folder, beside ``clean-13`` (from 17:36 UTC). It
+spreads the top's trunk cells and parts its windows, and leaves the
+partition as in ``clean-13``, so that the partition's model and its
+padding on ``adv`` stay as they were. The partition came out equal to
+``clean-13``'s in every figure.
+
+The clock stage moved 172 of 263 trunk units, up to 19.4 um, and the trunk
+stage left 7 trunk nets with wire below M6 outside their own windows,
+against 33 in ``clean-13``. Global route ended at +10.7 ps of setup and
++9.1 ps of hold (``clean-13``: +8.8 and +10.0 ps), detailed route at
+-24.9 ps on the flow's final report (-11.5 ps), the first ECO pass at
+-10.8 ps and the second at +1.2 ps on the flow's estimate, both times on
+``adv`` of ``u_cluster0`` and ``u_cluster2``. Sign-off passed with +2.8 ps
+of setup and +3.1 ps of hold (``clean-13``: +1.6 and +5.4 ps).
+
+Flat timing failed on skew. Setup and hold were met in both modes (func
++13.5 ps at SS and +3.1 ps at FF), but the latest register's insertion rose
+from 412.8 to 486.0 ps at SS and the skew from 73.6 to 149.2 ps (122.6 ps at
+FF), against the target of 100 ps::
+
+  flat: clk  at ss: 10811 registers (8292 in the partitions), insertion min 336.9, mean 370.0, max 486.0, skew 149.2 (max - min), worst path skew 232.9
+  flat:      insertion 486.0 against 595: met; skew 149.2 against 100: MISSED
+
+The flow's final report names the latest register
+``u_hub_stage.slot_alu[23]$_DFF_P_`` at 520.6 ps, where ``clean-13``'s
+latest is ``u_dma.request1[63]$_DFF_P_`` at 444.8 ps: spreading moved the
+hub stage's gated subtree, whose root net is among the trunk nets, and
+nothing balanced it again afterwards. The top's features are therefore off
+again (commit b0df1cb, whose tree equals c341d8d's), and the release stays
+on ``clean-13``.
+
+The rules check fell only from 78 to 69 segments below M6, because the ECO
+now routes more of the register tree again:
+
+======================================================= ======= =========
+Net                                                     Count   Cause
+======================================================= ======= =========
+``clknet_1_1_0_clk_regs``                               27      ECO pass 1
+                                                                routed it
+                                                                again with
+                                                                no guide
+``clknet_leaf_4_clk``                                   15      leaf sized
+                                                                in the ECO
+``clknet_1_0_0_clk``                                    2       the same
+``clock_partitions``                                    12      beside the
+                                                                notch
+hub, input buffer, write network, APB counters, delay   13      pin zones
+line                                                            that still
+                                                                join
+total                                                   69
+======================================================= ======= =========
+
+Of the 69, 44 lie on the three nets that the ECO routed again, which it
+does with the signal nets and no lower layer blocked, so the ECO's own
+route is now the first cause to fix at the top. In pass 1 the router found
+``clknet_1_1_0_clk_regs`` open with no guide and routed it globally from
+scratch. The other 25 equal in number the 25 that the top's trial left at
+its trunk stage; they were not compared segment by segment.
