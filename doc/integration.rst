@@ -25,8 +25,14 @@ levels, passed sign-off at both and met flat timing of both levels in both
 modes. Its partition is release 1.0's to the byte. Its top differs from
 release 1.0's in the partition's timing model, whose setup times are taken
 at 150 ps of input slew (see "Estimates"), and in its ECO, so the top's
-timing and clock figures below are ``clean-10``'s. Its hand-off views are
-the ones to take. The rules check stays open (see "Open items").
+timing and clock figures below are ``clean-10``'s. The rules check stays
+open (see "Open items").
+
+Release 1.2 (commit c341d8d) is the clean run ``clean-13``. It holds
+release 1.1's design with later build scripts, and every figure below came
+out equal in it, the rules check's 43 and 78 clock segments included. Both
+levels passed sign-off and the release bars, and flat timing was met. Its
+hand-off views are the ones to take.
 
 Outline and placement
 ---------------------

@@ -12,20 +12,18 @@ hardened once and placed four times in the top level `picrite`.
 
 ![Routed top level: four partitions, the hub with its two coefficient SRAMs, and the top cells in the channels and the strip under the notch](doc/images/picrite_routed.png)
 
-Release 1.1 is commit dcaa52c. One `make signoff NUM_THREADS=8` from a
-clean clone of that commit with an empty build folder (run `clean-10`,
+Release 1.2 is commit c341d8d. One `make signoff NUM_THREADS=8` from a
+clean clone of that commit with an empty build folder (run `clean-13`,
 `runs/release.rst`) built both levels to GDS with their hand-off views and
-ended `SIGNOFF PASS picrite_cluster: 27 passed` and `SIGNOFF PASS picrite:
-28 passed` (the lock check is not applicable outside the project's own
-folder), with 18 of the project's 20 steps passing, flat timing among them.
-The design is not signed off as a whole: the rules check stays open at both
-levels (clock segments below the trunk layers), after the four attempts
-listed in `signoff/pending`. Run `clean-12` (commit 018d8eb, 8 threads, a
-clean clone and an empty build folder) built release 1.1's design again
-with the content stamps and the temporary folders, and every figure below
-came out equal to `clean-10`'s; its top-level rules check, flat timing and
-scan shift were run again on its final databases after the fix of 3c24012
-(`runs/release.rst`). Release 1.2 was not reached.
+ended `SIGNOFF PASS picrite_cluster: 28 passed` and `SIGNOFF PASS picrite:
+29 passed`, the lock check among them, with 18 of the project's 20 steps
+passing, flat timing among them. The release bars were applied to the same
+build. The design is not signed off as a whole: the rules check stays open
+at both levels (43 and 78 clock segments below the trunk layers), after the
+attempts listed in `signoff/pending`. Release 1.2 holds release 1.1's design
+(commit dcaa52c, run `clean-10`), and every figure below is equal in both
+runs. The latest commit holds release 1.2's tree again after a trial of the
+top's clock features (`clean-14`, `runs/clock_layers.rst`).
 
 ## RTL freeze
 
@@ -38,36 +36,37 @@ derives both.
 
 ## Targets and results
 
-Every figure is from the release run `clean-10` (commit dcaa52c, clean
-clone and empty build folder, 8 threads): the sign-off of each level, flat
+Every figure is from the release run `clean-13` (commit c341d8d, clean
+clone and empty build folder, 8 threads), and equal to release 1.1's
+(`clean-10`): the sign-off of each level, flat
 timing, `scripts/targets.py`, the rules check and the scan shift simulation
 of that run. The SRAM timing rests on the kit's typical-only views, so every
 slack figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +11.1 ps in sign-off; top: +1.6 ps in sign-off, where the partition model takes each input's setup time at 150 ps of slew; flat: +13.6 ps | `clean-10` |
-| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +5.6 ps in sign-off; top: +5.4 ps at FF in sign-off; flat: +4.5 ps at FF | `clean-10` |
-| Throughput | 12 operations, 8 MACs per cycle | 12, 8 | bench `+test=workload` in sign-off, `clean-10` |
-| Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency` in sign-off, `clean-10` |
+| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +11.1 ps in sign-off; top: +1.6 ps in sign-off, where the partition model takes each input's setup time at 150 ps of slew; flat: +13.6 ps | `clean-13` |
+| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +5.6 ps in sign-off; top: +5.4 ps at FF in sign-off; flat: +4.5 ps at FF | `clean-13` |
+| Throughput | 12 operations, 8 MACs per cycle | 12, 8 | bench `+test=workload` in sign-off, `clean-13` |
+| Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency` in sign-off, `clean-13` |
 | Remote read latency | at most 8 cycles | 7 cycles | same |
-| Partition size | about 26,000 cells (ceiling 52,000) | 26,423 synthesized, 27,097 placed | `clean-10` |
-| Partition outline | at most 8,800 um2 | 8,595 um2 | `clean-10` |
-| Partition utilization | 48% | 48.11% at the final database | `scripts/targets.py` in `clean-10` |
-| Input registers | within 10 um of their pin | 471 of 471, worst 8.78 um | `scripts/targets.py` in `clean-10` |
-| Top outline | 1.5:1, notch 35% x 40%, at most 75,000 um2 | 330.624 x 220.416 um, 72,875 um2 | `clean-10` |
-| Plain top channels | at most 12 um | 11.568 um (C0 to C2), 11.904 um (C2 to C3) measured; 11.962 um between C3 and the notch by the floorplan's arithmetic (`doc/plan.rst`) | `scripts/targets.py` in `clean-10` |
-| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 40.9 ps and 240.1 ps at SS (budget 50 and 260 ps); flat: 10,811 registers, insertion 339.2 to 412.8 ps, skew 73.6 ps at SS | `clean-10` |
-| Clock slew | 60 ps at TT | partition 24.6 ps; top 36.2 ps | `clean-10` |
-| Partition input slew | 150 ps, the limit in the partition's timing model | worst 87.5 ps at TT | `clean-10` |
-| Routing | no violation | partition: 0, routing, DRC and LVS pass; top: 0 after the detailed route and after each ECO pass, routing, DRC and LVS pass | `clean-10` |
-| SLVT share | at most 25% | 0.67% of the partition, 0.24% of the top's own cells, 0.61% of the block (125,400 cells) | `scripts/targets.py` in `clean-10` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.25% VDD, 0.27% VSS (1.71 mV); top 2.02% on VDD (12.7 mV) and 2.46% on VSS (15.5 mV) | `clean-10` |
-| Power (workload) | none set | partition 12.88 mW at SS, SRAMs at the specification's estimate; top 70.57 mW with the partitions and SRAMs (estimate) | `clean-10` |
-| Rules check | clean at both levels | partition: 43 clock segments below M5 (open); top: 78 below M6 (open); no unpadded cell and no wire on a reserved track at either level | `clean-10` (`scripts/rules_check.tcl`) |
-| Scan shift | every chain | partition: 4 chains pass; top: all 20 chains pass, on the routed netlists | `clean-10` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off of the top, `clean-10` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off of the top, `clean-10` |
+| Partition size | about 26,000 cells (ceiling 52,000) | 26,423 synthesized, 27,097 placed | `clean-13` |
+| Partition outline | at most 8,800 um2 | 8,595 um2 | `clean-13` |
+| Partition utilization | 48% | 48.11% at the final database | `scripts/targets.py` in `clean-13` |
+| Input registers | within 10 um of their pin | 471 of 471, worst 8.78 um | `scripts/targets.py` in `clean-13` |
+| Top outline | 1.5:1, notch 35% x 40%, at most 75,000 um2 | 330.624 x 220.416 um, 72,875 um2 | `clean-13` |
+| Plain top channels | at most 12 um | 11.568 um (C0 to C2), 11.904 um (C2 to C3) measured; 11.962 um between C3 and the notch by the floorplan's arithmetic (`doc/plan.rst`) | `scripts/targets.py` in `clean-13` |
+| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 40.9 ps and 240.1 ps at SS (budget 50 and 260 ps); flat: 10,811 registers, insertion 339.2 to 412.8 ps, skew 73.6 ps at SS | `clean-13` |
+| Clock slew | 60 ps at TT | partition 24.6 ps; top 36.2 ps | `clean-13` |
+| Partition input slew | 150 ps, the limit in the partition's timing model | worst 87.5 ps at TT | `clean-13` |
+| Routing | no violation | partition: 0, routing, DRC and LVS pass; top: 0 after the detailed route and after each ECO pass, routing, DRC and LVS pass | `clean-13` |
+| SLVT share | at most 25% | 0.67% of the partition, 0.24% of the top's own cells, 0.61% of the block (125,400 cells) | `scripts/targets.py` in `clean-13` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.25% VDD, 0.27% VSS (1.71 mV); top 2.02% on VDD (12.7 mV) and 2.46% on VSS (15.5 mV) | `clean-13` |
+| Power (workload) | none set | partition 12.88 mW at SS, SRAMs at the specification's estimate; top 70.57 mW with the partitions and SRAMs (estimate) | `clean-13` |
+| Rules check | clean at both levels | partition: 43 clock segments below M5 (open); top: 78 below M6 (open); no unpadded cell and no wire on a reserved track at either level | `clean-13` (`scripts/rules_check.tcl`) |
+| Scan shift | every chain | partition: 4 chains pass; top: all 20 chains pass, on the routed netlists | `clean-13` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off of the top, `clean-13` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off of the top, `clean-13` |
 
 ## Status
 
@@ -92,7 +91,7 @@ Closed:
   ECO buffers outputs driven straight from a partition pin;
 * `make signoff` from a clean clone and an empty build folder, which runs
   the partition's checks beside the top's build: both levels sign off in
-  the release run `clean-10`;
+  the release runs `clean-10` and `clean-13`;
 * flat timing through the hierarchy in both modes at SS and FF (`make
   flat`): +13.6 ps of setup at SS and +4.5 ps of hold at FF in `clean-10`.
   The partition's timing model takes each data input's setup time at 150 ps
@@ -113,16 +112,37 @@ Open, each with its figure and cause in `signoff/pending` and
 `runs/release.rst`:
 
 * the rules check: 43 clock segments below M5 in the partition and 78 below
-  M6 at the top in `clean-10` and `clean-12` (52 in `clean-8`), each traced
-  to its net, driver and cause in `runs/clock_layers.rst`
+  M6 at the top in `clean-10`, `clean-12` and `clean-13` (52 in `clean-8`),
+  each traced to its net, driver and cause in `runs/clock_layers.rst`
   (`scripts/rules_trace.tcl`). Three attempts worked on the router (trunk
-  alone, straps spread, lower layers blocked but for pin windows); the
-  fourth spread the trunk cells and parted their windows, which left 19 in
-  the partition (`clean-11`) but cost the top's `bundle_valid` path into
-  `u_cluster2` its setup (-31.4 ps, the second ECO pass stopped on
-  RSZ-0074), so both features are off (`rules_check`).
+  alone, straps spread, lower layers blocked but for pin windows). The
+  fourth spread the trunk cells and parted their windows. At both levels
+  (`clean-11`) it left 19 in the partition but cost the top's `bundle_valid`
+  path into `u_cluster2` its setup (-31.4 ps), partly because the
+  partition's own hold cells on `adv` grew from 107.9 to 126.2 ps at SS
+  at global route. At the top alone (`clean-14`) both levels signed off
+  with 69 at the top, 44 of them on clock nets that the ECO routes again,
+  but flat skew rose to 149.2 ps. Both features are therefore off
+  (`rules_check`).
 
-## Release 1.1
+## Releases
+
+Release 1.2 is commit c341d8d, the commit of the run `clean-13`: `make
+signoff NUM_THREADS=8` in a fresh clone with `build/` linked to an empty
+folder, from 17:35 to 23:05 UTC, recorded in `runs/release.rst`. It ended
+`SIGNOFF PASS picrite_cluster: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record` and `SIGNOFF PASS picrite: 29 passed; not
+applicable: frozen, antenna, rebuilt, faults, record`, with the project's
+steps at 18 passed and 2 failed (the rules check at each level). With the
+release bars applied to the same build (`signoff run signoff/NAME.toml
+--release -j 4`), `picrite_cluster` ended `SIGNOFF PASS picrite_cluster: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults` and `picrite` ended
+`SIGNOFF PASS picrite: 30 passed; not applicable: frozen, antenna, rebuilt,
+faults`, each with its recorded figures equal to `runs/signoff.csv` (20 and
+21 items). Release 1.2 has release 1.1's design, with
+the content stamps, each build's own temporary folders, the rules trace,
+and the top's rules check and flat timing reading the routed partition
+(3c24012).
 
 Release 1.1 is commit dcaa52c, the commit of the run `clean-10`: `make
 signoff NUM_THREADS=8` in a fresh clone with `build/` linked to an empty
@@ -172,7 +192,7 @@ Python 3. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make rules LEVEL=...` | the rules check of a routed level |
 | `make abstract final LEVEL=picrite PARTITION_DB=build/picrite_cluster/6_final.odb` | the top to GDS on the routed partition's abstract, with two ECO passes: the first repairs from sign-off's extraction of the routed top in `build/picrite/eco_rc/`, the second from its extraction of the first pass's result in `build/picrite/eco_rc2/` (`make final ECO=1` stops after the first) |
 | `make flat LEVEL=picrite` | flat timing through the hierarchy, both modes at SS and FF, with insertion and skew over every register |
-| `make signoff` | both levels from a clean checkout to GDS with their hand-off views, the sign-off command on each (the partition's beside the top's build), the rules check, flat timing, scan shift, reset and target checks (2 h 28 min for `clean-12` and 2 h 50 min for `clean-10` at 8 threads on this kind of machine; 5 h 02 min for a run of 6badc76 at 8 threads on a slower one) |
+| `make signoff` | both levels from a clean checkout to GDS with their hand-off views, the sign-off command on each (the partition's beside the top's build), the rules check, flat timing, scan shift, reset and target checks (at 8 threads on this kind of machine: 2 h 28 min for `clean-12` and 2 h 50 min for `clean-10`, 5 h 30 min for `clean-13` on another processor beside a second build; 5 h 02 min for a run of 6badc76 on a slower machine) |
 | `signoff run signoff/picrite.toml --only lock,design,bench` | the testbench under the sign-off tool |
 | `scripts/reset_sim.sh` | the four-state reset simulation and the reset edge check |
 | `tests/cases/rules_bad.sh` | the rules check on its clean and bad cases |
