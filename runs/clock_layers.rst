@@ -112,6 +112,7 @@ Two of the three causes are fixed where they arise.
   pin's window below the trunk is cut back midway towards any other pin's
   window, of its own net or another, so that 0.1 um stays between them.
   The pins of one cell and of cells that abut in a row keep one window.
+
 The ECO's class was not fixed. Sizing the slow leaves in the top's clock
 stage (``top_size_clock_leaves``, now shared by the clock stage's trial and
 the ECO in ``flow/top_views.tcl``), on placement parasitics, sized the same
