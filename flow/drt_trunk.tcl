@@ -37,6 +37,27 @@ foreach net [$block getNets] {
 }
 puts "trunk: [llength $trunk] trunk nets, [expr {[llength $held] / 2}] nets held"
 
+# Route the detoured trunk nets again, alone
+# A trunk net whose guides on the trunk layers exceed its pins' spanning tree by trunk_detour_ratio and by
+# trunk_detour_excess (um) takes new guides from a global route of its own (flow/trunk_detours.tcl).
+source flow/trunk_detours.tcl
+set trunk_level [[$tech findLayer [lindex $clock_route_layers 0]] getRoutingLevel]
+set detoured [trunk_detoured_nets $trunk $trunk_level $trunk_detour_ratio $trunk_detour_excess]
+foreach item $detoured {
+  lassign $item net guide span
+  puts [format "trunk: %s detoured, %.1f um of guides on the trunk layers for a spanning tree of %.1f um" \
+    [$net getName] $guide $span]
+}
+if {[llength $detoured]} {
+  set nets [lmap item $detoured {lindex $item 0}]
+  trunk_reroute_alone $nets $trunk
+  foreach net $nets {
+    puts [format "trunk: %s routed again alone, %.1f um of guides on the trunk layers" [$net getName] \
+      [trunk_guide_um $net $trunk_level]]
+  }
+}
+puts "trunk: [llength $detoured] detoured trunk nets routed again"
+
 # Block the layers below the trunk
 # Routed alone on the floorplan's straps and reserved tracks, the trunk still left 70 segments below
 # its layers, because the router prices a lower layer no higher than a guide's layer. Every routing
@@ -81,7 +102,6 @@ puts "trunk: $violations routing violations on the trunk"
 # second detailed route in this session kept the first one's obstructions and wrote the same wires
 # again, and in a session of its own the routed nets' wires met the obstructions in 2,716 violations,
 # so these are only counted here, for the rules check to list.
-set trunk_level [[$tech findLayer [lindex $clock_route_layers 0]] getRoutingLevel]
 set strays [lmap net $trunk {
   expr {[rules_stray_segments $net [ord::microns_to_dbu $trunk_window] $trunk_level] ? [$net getName] : [continue]}
 }]

@@ -4,6 +4,7 @@ source flow/kit.tcl
 source flow/settings_$::env(LEVEL).tcl
 source flow/rules.tcl
 source flow/hold_mend.tcl
+source flow/hold_stems.tcl
 source flow/port_buffers.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
@@ -183,12 +184,10 @@ if {$repair} {
     set ported [buffer_ports_meeting_logic $block BUFx2_ASAP7_75t_L eco_port_]
     puts "eco: [llength $ported] ports buffered: $ported"
 
-    # Size up the slow clock leaves
-    # The driver's input net, above the leaf level, is then routed again with the signal nets and no
-    # lower layer blocked (9 clock segments below M6 in clean-10). Sized in the clock stage instead,
-    # on placement parasitics, the leaf clocked the top's registers earlier, global route's hold repair
-    # put two more buffers on bundle_valid's path into u_cluster2, and its setup fell from +10.7 to
-    # -14.6 ps.
+    # Size up the clock leaves that are still slow
+    # Global route sizes the slow leaves first (flow/top_grt.tcl). One sized here has its input net,
+    # above the leaf level, routed again with the signal nets and no lower layer blocked (9 clock
+    # segments below M6 in clean-10, 44 in clean-14), so the log names every one.
     set sized [top_size_clock_leaves $block $partition $clock_leaf_slew $clock_leaf_buffer]
     puts "eco: [llength $sized] clock leaf drivers sized up to $clock_leaf_buffer: $sized"
   }
@@ -198,9 +197,15 @@ if {$repair} {
   if {[llength $free_ports]} {
     unset_case_analysis [get_ports $free_ports]
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
-
   set prefix [expr {$eco_pass == 1 ? "eco" : "eco$eco_pass"}]
+  if {$top} {
+    # The nets that feed the partitions' inputs take no hold delay (flow/hold_stems.tcl)
+    stem_repair_hold $block $partition $stem_skipped_pins {repair_timing -hold -hold_margin $eco_hold_margin} \
+      $eco_hold_margin $eco_mend_setup_room $eco_mend_cell ${prefix}_stem_hold
+  } else {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+
   set mended [mend_hold $eco_hold_margin $eco_mend_setup_room $eco_mend_cell ${prefix}_hold]
   puts "eco: $mended hold endpoints mended with $eco_mend_cell"
   if {$top} {

@@ -145,7 +145,13 @@ set clock_route_layers {M6 M7}
 set trunk_window 0.9
 set trunk_window_gap 0
 set trunk_spread_radius 0
-# In the ECO, a clock leaf that drives only registers and SRAMs gets the
+# The trunk stage routes a trunk net again, alone, where the global route
+# gave it this many times its pins' spanning tree on the trunk layers and
+# this much more (um) (flow/trunk_detours.tcl).
+set trunk_detour_ratio 1.25
+set trunk_detour_excess 20.0
+# At global route, and in the ECO where one is still slow on sign-off's
+# extraction, a clock leaf that drives only registers and SRAMs gets the
 # strongest buffer where a clock pin has more slew than this at SS. At 100 ps the trial
 # model-slew-1 left one leaf pin at 64.7 ps at TT against sign-off's 60. The
 # tree is 1.32 times as slow at SS as at TT (eco-top-5's insertion, 367.6
@@ -196,6 +202,12 @@ foreach vt {L R SL} {
 # few misses go to the ECO stage, which repairs from sign-off's extraction.
 set setup_margin 20
 set hold_margin 10
+# Hold repair leaves the nets that feed the partitions' inputs alone (flow/hold_stems.tcl), but for the
+# clock and the scan enable. A register whose data pin hangs on such a net takes a delay cell there,
+# where setup has this room (ps).
+set stem_skipped_pins {clk scan_en}
+set stem_mend_cell HB1xp67_ASAP7_75t_L
+set stem_setup_room 25
 
 # Slew repair
 # The coefficient word fans out to all four partitions and the slot bits run around C3, so one driver

@@ -83,6 +83,11 @@ set clock_route_layers {M5 M6}
 set trunk_window 0.9
 set trunk_window_gap 0
 set trunk_spread_radius 0
+# The trunk stage routes a trunk net again, alone, where the global route
+# gave it this many times its pins' spanning tree on the trunk layers and
+# this much more (um) (flow/trunk_detours.tcl).
+set trunk_detour_ratio 1.25
+set trunk_detour_excess 20.0
 
 # Placement
 set place_density 0.60

@@ -4,6 +4,8 @@ source flow/kit.tcl
 source flow/settings_$::env(LEVEL).tcl
 source flow/rules.tcl
 source flow/top_views.tcl
+source flow/hold_mend.tcl
+source flow/hold_stems.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 
@@ -477,11 +479,14 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 # Hold is repaired again once the buffers are legal: the first round stops short (RSZ-0064), and a
 # second round from the legalized placement finishes it with a few buffers.
+# The nets that feed the partitions' inputs take no hold delay (flow/hold_stems.tcl).
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $hold_margin
+stem_repair_hold $block $partition $stem_skipped_pins {repair_timing -hold -hold_margin $hold_margin} $hold_margin \
+  $stem_setup_room $stem_mend_cell cts_stem_hold
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+stem_repair_hold $block $partition $stem_skipped_pins {repair_timing -hold -hold_margin $hold_margin} $hold_margin \
+  $stem_setup_room $stem_mend_cell cts_stem_hold2
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,8 @@ source flow/kit.tcl
 source flow/settings_$::env(LEVEL).tcl
 source flow/rules.tcl
 source flow/top_views.tcl
+source flow/hold_mend.tcl
+source flow/hold_stems.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 
@@ -43,13 +45,33 @@ global_route -congestion_report_file $congestion -congestion_iterations $grt_ite
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Size up the slow clock leaves
+# A leaf driver whose clock pins read more slew than clock_leaf_slew at SS here takes the strongest
+# buffer before the trunk stage routes its input net within the clock rule. Sized in the ECO instead,
+# the driver's input net above the leaf level was routed again there with the signal nets and no lower
+# layer blocked: 44 of clean-14's 69 segments below M6 lay on three such nets. Its registers are then
+# clocked earlier, and the hold that this costs goes on their own branches (flow/hold_stems.tcl), not
+# on the nets into the partitions as in the clock-stage trial of the record.
+# The repairs stopped on the parasitics of a cell swapped after the global route, inside the incremental
+# route or outside it (EST-0104), so where a leaf is sized the design is routed globally once more. The
+# repairs' legalization below moves a sized cell where it no longer fits.
+set sized [top_size_clock_leaves $block $partition $clock_leaf_slew $clock_leaf_buffer]
+puts "grt: [llength $sized] clock leaf drivers sized up to $clock_leaf_buffer: $sized"
+if {[llength $sized]} {
+  global_route -congestion_report_file $congestion -congestion_iterations $grt_iterations -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $hold_margin
+stem_repair_hold $block $partition $stem_skipped_pins {repair_timing -hold -hold_margin $hold_margin} $hold_margin \
+  $stem_setup_room $stem_mend_cell grt_stem_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
@@ -57,7 +79,8 @@ global_route -end_incremental -congestion_report_file $congestion
 # The first round stops short (RSZ-0064), as after the tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+stem_repair_hold $block $partition $stem_skipped_pins {repair_timing -hold -hold_margin $hold_margin} $hold_margin \
+  $stem_setup_room $stem_mend_cell grt_stem_hold2
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
