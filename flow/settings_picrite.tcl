@@ -136,15 +136,16 @@ set min_route_layer M2
 set max_route_layer M7
 set clock_route_layers {M6 M7}
 # Below the trunk each trunk pin keeps a window of this reach, inside the
-# rules check's 1 um pin-access allowance. Parting the windows (a gap above 0)
-# and spreading the trunk cells (a radius above 0, in um) are off: with both
-# on, clean-11 cut the partition's clock segments below M5 from 43 to 19, but
-# the new partition's model put more hold buffers on the top's
-# bundle_valid path and the top's ECO ended 31 ps short of setup
-# (runs/clock_layers.rst).
+# rules check's 1 um pin-access allowance, and windows stay this far apart
+# (um). Trunk cells move up to the radius (um) to keep their windows apart.
+# Both were off in release 1.2 for three side effects (runs/clock_layers.rst):
+# the top's hold buffers on the nets into the partitions' adv pins, now kept
+# off those nets (flow/hold_stems.tcl); the ECO's route of sized clock leaves,
+# now sized at global route; and a trunk net that the global route detoured,
+# now routed again alone in the trunk stage (flow/trunk_detours.tcl).
 set trunk_window 0.9
-set trunk_window_gap 0
-set trunk_spread_radius 0
+set trunk_window_gap 0.1
+set trunk_spread_radius 20.0
 # The trunk stage routes a trunk net again, alone, where the global route
 # gave it this many times its pins' spanning tree on the trunk layers and
 # this much more (um) (flow/trunk_detours.tcl).
