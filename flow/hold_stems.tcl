@@ -93,25 +93,25 @@ proc stem_register_pins {nets partition} {
 # which puts it on a net of its own, and the repair then runs once more with the feed nets held again,
 # for what that cell leaves. Returns the number of delay cells at data pins.
 proc stem_repair_hold {block partition skipped repair margin setup_room cell prefix} {
-  set nets [stem_feed_nets $block $partition $skipped]
-  stem_hold_nets $nets 1
-  set failed [catch {uplevel 1 $repair} message options]
-  stem_hold_nets $nets 0
-  if {$failed} {
-    return -options $options $message
-  }
+  set nets [stem_held_repair $block $partition $skipped $repair]
   set pins [stem_register_pins [stem_feed_nets $block $partition $skipped] $partition]
   set mended [mend_hold $margin $setup_room $cell $prefix $pins]
   puts "hold: [llength $nets] nets feed the partitions' inputs and were held during repair;\
     [llength $pins] register and SRAM pins on them, $mended mended with $cell"
   if {$mended} {
-    set nets [stem_feed_nets $block $partition $skipped]
-    stem_hold_nets $nets 1
-    set failed [catch {uplevel 1 $repair} message options]
-    stem_hold_nets $nets 0
-    if {$failed} {
-      return -options $options $message
-    }
+    stem_held_repair $block $partition $skipped $repair
   }
   return $mended
+}
+
+# Run REPAIR in the caller's caller's scope with the feed nets held; returns the nets held
+proc stem_held_repair {block partition skipped repair} {
+  set nets [stem_feed_nets $block $partition $skipped]
+  stem_hold_nets $nets 1
+  set failed [catch {uplevel 2 $repair} message options]
+  stem_hold_nets $nets 0
+  if {$failed} {
+    return -options $options $message
+  }
+  return $nets
 }

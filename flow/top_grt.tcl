@@ -10,7 +10,10 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 
 # Read the design with its tree
-read_db $build_dir/4_2_cts.odb
+# A second session, which the first starts once it has sized clock leaves (below), reads its database.
+set sized_db $build_dir/5_1_grt_sized.odb
+set second [expr {[info exists ::env(GRT_SIZED)] && $::env(GRT_SIZED) eq "1"}]
+read_db [expr {$second ? $sized_db : "$build_dir/4_2_cts.odb"}]
 top_read_libs
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
@@ -53,16 +56,24 @@ report_worst_slack -min -digits 1
 # layer blocked: 44 of clean-14's 69 segments below M6 lay on three such nets. Its registers are then
 # clocked earlier, and the hold that this costs goes on their own branches (flow/hold_stems.tcl), not
 # on the nets into the partitions as in the clock-stage trial of the record.
-# The repairs stopped on the parasitics of a cell swapped after the global route, inside the incremental
-# route or outside it (EST-0104), so where a leaf is sized the design is routed globally once more. The
-# repairs' legalization below moves a sized cell where it no longer fits.
-set sized [top_size_clock_leaves $block $partition $clock_leaf_slew $clock_leaf_buffer]
-puts "grt: [llength $sized] clock leaf drivers sized up to $clock_leaf_buffer: $sized"
-if {[llength $sized]} {
-  global_route -congestion_report_file $congestion -congestion_iterations $grt_iterations -verbose
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
+# The repairs stopped on the parasitics of a cell swapped after the global route (EST-0104), inside the
+# incremental route or outside it, and after a second global route in the same session as well. So where
+# a leaf is sized, the sized design is saved and the stage runs again in a session of its own, which
+# routes it globally afresh and sizes nothing. The repairs' legalization below moves a sized cell where it
+# no longer fits.
+if {$second} {
+  puts "grt: second session, on the clock leaves sized in the first"
+} else {
+  file delete $sized_db
+  set sized [top_size_clock_leaves $block $partition $clock_leaf_slew $clock_leaf_buffer]
+  puts "grt: [llength $sized] clock leaf drivers sized up to $clock_leaf_buffer: $sized"
+  if {[llength $sized]} {
+    write_db $sized_db
+    set ::env(GRT_SIZED) 1
+    exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) flow/top_grt.tcl >@ stdout 2>@ stderr
+    file delete $sized_db
+    exit 0
+  }
 }
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
