@@ -339,6 +339,26 @@ The record of each run is the file named in the first column.
      - 0
      - 0 at both levels; rules check 43 and 69
      - top 2,270.7 um2 of cells, 325,688 um of wire
+   * - ``trial-13`` (``clock_layers.rst``)
+     - 17cf925's hold repair on c341d8d's flow, features off
+     - picrite
+     - clock stage and global route at 3 threads on a copy of ``clean-13``'s top: no hold buffer left on ``bundle_valid``'s path into the partitions
+     - +15.4 (global route; ``clean-13`` +8.8)
+     - 0
+     - +6.8
+     - n/a
+     - not routed
+     - 2,890 hold cells at global route (3,637)
+   * - ``trial-14`` (``clock_layers.rst``)
+     - d0d7627's flow, top features on (clock stage with 17cf925's first hold repair, at 3 threads)
+     - picrite
+     - clock stage, global route (two sessions, 4 threads) and trunk stage on a copy of ``clean-14``'s top: hub net direct, three trunk nets routed again alone in the trunk stage
+     - +20.0 (global route); ``u_cluster2/adv`` +39.4
+     - 0
+     - +10.0
+     - n/a
+     - trunk: 0; rules check 34 below M6 at the trunk stage
+     - registers clocked 403.3 to 478.5 ps at SS at global route
    * - ``partition-adv`` (``clock_layers.rst``)
      - c341d8d with both features on in the partition
      - partition

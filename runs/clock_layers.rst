@@ -304,3 +304,148 @@ route is now the first cause to fix at the top. In pass 1 the router found
 ``clknet_1_1_0_clk_regs`` open with no guide and routed it globally from
 scratch. The other 25 equal in number the 25 that the top's trial left at
 its trunk stage; they were not compared segment by segment.
+
+The side effects at their causes
+--------------------------------
+
+The three side effects that kept the features off in release 1.2 were
+traced again, each on the databases of ``clean-13`` and ``clean-14``, and
+each has a fix in the flow (commits 17cf925, a27f1d1 and d0d7627). The
+features are on again at both levels (930202c). Timing figures below are
+the flow's own, at SS for setup and FF for hold, read from the global-route
+databases with global-route parasitics unless said otherwise.
+
+The ``adv`` path
+~~~~~~~~~~~~~~~~
+
+Timing ``clean-13``'s top at FF on sign-off's extraction shows what its
+hold repair served. The path from the input ``bundle_valid`` into
+``u_cluster2/adv`` had 246.2 ps of hold slack, and every partition's
+``adv`` pin 121 ps or more, because each partition pads its own inputs for
+an outside path of no delay. The two buffers at the start of the path,
+``hold9774`` and ``hold9775`` (23.7 and 19.7 ps at SS at global route),
+were put there for four registers beside the notch that share its first
+nets: ``u_input_buffer.head_valid`` (24.5 ps of hold slack with them),
+``u_apb_core.accept_seen`` (26.7), ``u_step_control.advance`` (45.3) and
+``u_input_buffer.full`` (46.3). repair_timing walks the failing path from
+its start and puts its delay on the first net it may change, in front of
+every load of that net that leads on to the failing register; on a chain
+of single-load nets that delays the whole path, the branch into the
+partitions too. The same held for the hub's registers that share nets
+with the partitions' data inputs.
+
+The partition's own padding on ``adv`` was read as well. At FF its
+``advance`` register is clocked at 148.2 ps, 30.5 ps after the register
+that the port budget counts from, and the two delay cells take 59.1 ps,
+leaving 16.2 ps of hold slack. Clocking that register earlier would take
+away as much setup at the top as it gives back in delay cells, both
+scaling alike from FF to SS, and sign-off holds a register on a port path
+within 30 ps of the mean arrival, so that step was not taken.
+
+The fix (``flow/hold_stems.tcl``) holds every net that leads through gates
+to a partition's data input (all but the clock and the scan enable) while
+the top repairs hold, in the clock stage, at global route and in the ECO,
+so that the delay goes on the branch to the failing register. A register
+or SRAM pin that hangs directly on such a net takes a delay cell at the
+pin, and the repair runs once more for what that cell leaves. On a copy of
+``clean-13``'s top (``trial-13``, clock stage and global route again at 3
+threads, features off), 5,300 nets were held, the buffers on
+``bundle_valid``'s path were gone, its setup into ``u_cluster2/adv`` at
+global route went from +8.8 to +15.4 ps, and global route's hold cells
+from 3,637 to 2,890, with hold met to 6.8 ps. On a copy of ``clean-14``'s
+top (``trial-14``, top features on), the first version left eight
+coefficient memory data pins on such nets 2.7 to 10.4 ps short of hold,
+since SRAM pins were not mended yet; the version committed mends them.
+
+The ECO's route of clock nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clean-14``'s first ECO pass sized ``clkbuf_leaf_10_clk_regs`` (117.5 ps
+of clock-pin slew at SS on sign-off's extraction) and ``clkbuf_leaf_4_clk``
+(117.8 ps). The swap changed the pins of their input nets, which lie above
+the leaf level; the incremental global route left ``clknet_1_1_0_clk_regs``
+without guides, the ECO routed every net globally to give it some, and the
+detailed route took it and the other changed nets with the signal nets and
+no lower layer blocked: 44 of the 69 segments. The leaves are now sized at
+global route (``flow/top_grt.tcl``), on global-route parasitics, before the
+trunk stage routes their input nets within the clock rule. In ``trial-14``
+global route read 168.3 and 145.7 ps on the same two leaves and sized
+both. The repairs then stopped on the swapped cells' parasitics
+(EST-0104), inside the incremental route, outside it, and after a second
+global route in the same session; so the stage now saves the sized design
+and routes it again in a session of its own. Placement parasitics, as in
+the clock stage, flag only ``clkbuf_leaf_4_clk`` (111.5 ps), which is why
+the sizing stays out of the clock stage. The ECO still sizes a leaf that
+sign-off's extraction finds slow, and logs it.
+
+Balance after spreading
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Spreading did not unbalance the tree itself: on placement parasitics the
+latest top register after repair moved from 446.1 ps (``clean-13``) to
+451.8 ps (``clean-14``). The hub stage's lateness came with the global
+route. In ``clean-14`` the gated subtree's net
+``clknet_2_2__leaf_u_hub_stage.stage_clk``, which joins six leaf buffers
+about 100 um apart, took 322.6 um of guides on M6 and M7, up the east side
+and back along the die's north edge, for pins that a spanning tree joins
+in 198.9 um (``clean-13``: 206.3 um, through the central channel, where in
+``clean-14`` 17 signal nets took M6). Its far leaf buffer then took
+182.6 ps at global route and 164.0 ps at sign-off, against 65 ps, and the
+registers under it were the latest of the die.
+
+The detour does not follow the features. ``trial-14``'s first global
+route (top features on) took the net direct, a global route of
+``clean-14``'s own clock-stage database at 2 threads took it direct
+(219.4 um), and the same at 3 threads detoured (322.6 um), as did the
+second session of ``trial-14``'s global route after the leaf sizing
+(344.9 um, hub stage leaves up to 585.2 ps, where the latest leaves beside them
+read 477 ps). The cause is the trunk's rule of double spacing in the global route:
+a trunk net needs two free tracks in every cell it crosses. The same
+3-thread route of ``clean-14``'s clock-stage database without the rule on
+the trunk nets gave the net 220.6 um, and the write network's subtree net
+``clknet_1_0__leaf_u_write_network.stage_clk`` 133.4 um against 159.0.
+The top's global route now takes the trunk nets without their rule, which
+goes back on at once, and the trunk stage routes them with it, alone, on
+those guides. With all three fixes, ``trial-14``'s global route (both
+sessions at 4 threads, on ``clean-14``'s partition) sized
+``clkbuf_leaf_4_clk`` alone (131.0 ps), took the hub net direct, and ended
+with the top's registers clocked from 403.3 to 478.5 ps at SS (``clean-14``:
+408.9 to 570.5 ps), setup +20.0 ps and hold +10.0 ps (``clean-14``: +10.7 and
++9.1 ps), setup into ``u_cluster2/adv`` +39.4 ps and into ``u_cluster0/adv``
++84.1 ps (+38.4 and +10.7 ps), and 3,954 hold cells (3,478). Two further steps were tried and not kept: rerouting a
+detoured net in the incremental global route, with its driver pin
+reconnected and ``-infinite_cap``, changed no guide; reading back a guide
+file with the detoured nets routed alone gave parasitics that the repair
+could not build trees from (RSZ-0074). As a last guard, the trunk stage
+routes a trunk net again, alone, where its guides on the trunk layers
+still exceed its spanning tree by a quarter and 20 um
+(``flow/trunk_detours.tcl``); on ``clean-14``'s global-route database that
+gave the hub net 196.7 um. A net rerouted there has been timed at global
+route on its longer guides, which the ECO then repairs from sign-off's
+extraction.
+
+``trial-14``'s trunk stage (4 threads) routed ``clknet_0_clk`` (79.2 um of
+guides on M6 and M7 for a spanning tree of 45.5 um),
+``clknet_1_0__leaf_u_write_network.stage_clk`` (157.3 for 120.4 um) and
+``clknet_leaf_1_clk`` (115.1 for 80.7 um) again alone, to 45.6, 105.5 and
+78.7 um, and ended with no routing violation after four passes. The rules
+check on its database found 34 segments below M6 (``trial-11``: 25 at the
+same stage; ``clean-13``: 70):
+
+=============================================== ======= ==========================
+Net                                             Count   Class
+=============================================== ======= ==========================
+``clock_partitions``                            12      beside the notch
+``clknet_1_1_0_clk``                            7       register tree root
+``clknet_0_clk_regs``                           6       register tree root
+``clknet_0_clk``                                4       rerouted alone
+``clknet_1_0_0_clk``                            2       register tree root
+``clknet_0_u_write_network.stage_clk``          2       gate root
+``clknet_0_u_coef_memory.coef_clk``             1       gate root
+total                                           34
+=============================================== ======= ==========================
+
+These were counted, not traced segment by segment; the classes of item 4
+of this attempt (the partition's jogs in another pin's window, the
+partition clock driver beside the notch, pin zones that still join) were
+not worked on in this round.

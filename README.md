@@ -22,8 +22,16 @@ build. The design is not signed off as a whole: the rules check stays open
 at both levels (43 and 78 clock segments below the trunk layers), after the
 attempts listed in `signoff/pending`. Release 1.2 holds release 1.1's design
 (commit dcaa52c, run `clean-10`), and every figure below is equal in both
-runs. The latest commit holds release 1.2's tree again after a trial of the
-top's clock features (`clean-14`, `runs/clock_layers.rst`).
+runs. The commits after it (17cf925 to d0d7627) change the flow so that the
+clock features can ship: the top's hold repair keeps off the nets into the
+partitions, slow clock leaves are sized at global route, and the trunk nets
+are routed globally without their spacing rule; both features are on again
+at both levels. That flow has been run in trials on copies of earlier builds
+to the top's trunk stage (`trial-13`, `trial-14`, `runs/clock_layers.rst`);
+its full run `clean-15` (`make signoff NUM_THREADS=11` from a clean clone)
+had built and extracted the partition but not the top when this was
+written, so no figure in this file comes from the latest flow, and release
+1.3 has not shipped.
 
 ## RTL freeze
 
@@ -122,8 +130,12 @@ Open, each with its figure and cause in `signoff/pending` and
   partition's own hold cells on `adv` grew from 107.9 to 126.2 ps at SS
   at global route. At the top alone (`clean-14`) both levels signed off
   with 69 at the top, 44 of them on clock nets that the ECO routes again,
-  but flat skew rose to 149.2 ps. Both features are therefore off
-  (`rules_check`).
+  but flat skew rose to 149.2 ps. Both features were therefore off in
+  release 1.2. The fifth attempt fixes the three side effects at their
+  causes in the flow (`runs/clock_layers.rst`) and turns both features on
+  again; in `trial-14` the top's trunk stage left 34 segments below M6, 12
+  of them on the partition clock driver's net beside the notch. Its full
+  run `clean-15` had not ended when this was written (`rules_check`).
 
 ## Releases
 
