@@ -41,26 +41,7 @@ foreach {layer adjustment} $grt_lower_adjustments {
 }
 set congestion $build_dir/5_1_grt_congestion.rpt
 file delete $congestion
-# The trunk nets are routed without their rule of double spacing, which is put back at once. With it, a
-# trunk net needs two free tracks in every global-route cell it crosses, and where the signal nets had
-# filled M6 and M7 the route detoured: clknet_2_2__leaf_u_hub_stage.stage_clk took 322.6 um of guides on
-# M6 and M7 in clean-14 for pins that a spanning tree joins in 198.9 um, and its registers were clocked
-# up to 100 ps late at global route, against which the repairs then worked. The same route of clean-14's
-# clock-stage database without the rule gave it 220.6 um. The trunk stage routes these nets with the rule,
-# alone, on the global route's guides.
-set trunk_rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend trunk_rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
 global_route -congestion_report_file $congestion -congestion_iterations $grt_iterations -verbose
-foreach {net rule} $trunk_rules {
-  $net setNonDefaultRule $rule
-}
-puts "grt: [expr {[llength $trunk_rules] / 2}] trunk nets routed globally without their rule"
 
 # Repair against global-route parasitics
 # scan_en and scan_mode are freed for hold repair, as after the tree.
