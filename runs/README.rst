@@ -359,6 +359,16 @@ The record of each run is the file named in the first column.
      - n/a
      - trunk: 0; rules check 34 below M6 at the trunk stage
      - registers clocked 403.3 to 478.5 ps at SS at global route
+   * - ``clean-15`` (``clock_layers.rst``)
+     - 930202c, updated to d0d7627 during the partition's route
+     - both
+     - ``make signoff`` at 11 threads from a clean clone; partition SIGNOFF PASS (28), scan 4 chains; the top recorded to its trunk stage, the run still going
+     - partition +8.2 (sign-off); top +26.9 (global route)
+     - 0
+     - partition +4.8 (FF, sign-off); top +10.0 (global route)
+     - 0
+     - partition 0; rules check 19 (partition, final) and 23 (top, trunk stage)
+     - partition 3,220.5 um2 of cells, skew 48.8 ps at SS; hub net detoured at the top's global route
    * - ``partition-adv`` (``clock_layers.rst``)
      - c341d8d with both features on in the partition
      - partition

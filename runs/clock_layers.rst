@@ -310,8 +310,10 @@ The side effects at their causes
 
 The three side effects that kept the features off in release 1.2 were
 traced again, each on the databases of ``clean-13`` and ``clean-14``, and
-each has a fix in the flow (commits 17cf925, a27f1d1 and d0d7627). The
-features are on again at both levels (930202c). Timing figures below are
+the first two have a fix in the flow (commits 17cf925 and a27f1d1); the
+third is traced to its cause, with a guard in the trunk stage but no fix
+(d0d7627, reverted in 6868b18). The features are on again at both levels
+(930202c). Timing figures below are
 the flow's own, at SS for setup and FF for hold, read from the global-route
 databases with global-route parasitics unless said otherwise.
 
@@ -399,20 +401,40 @@ route (top features on) took the net direct, a global route of
 (219.4 um), and the same at 3 threads detoured (322.6 um), as did the
 second session of ``trial-14``'s global route after the leaf sizing
 (344.9 um, hub stage leaves up to 585.2 ps, where the latest leaves beside them
-read 477 ps). The cause is the trunk's rule of double spacing in the global route:
-a trunk net needs two free tracks in every cell it crosses. The same
-3-thread route of ``clean-14``'s clock-stage database without the rule on
-the trunk nets gave the net 220.6 um, and the write network's subtree net
-``clknet_1_0__leaf_u_write_network.stage_clk`` 133.4 um against 159.0.
-The top's global route now takes the trunk nets without their rule, which
-goes back on at once, and the trunk stage routes them with it, alone, on
-those guides. With all three fixes, ``trial-14``'s global route (both
-sessions at 4 threads, on ``clean-14``'s partition) sized
+read 477 ps). A trial pointed at the trunk's rule of double spacing in the
+global route, with which a trunk net needs two free tracks in every cell it
+crosses: the same 3-thread route of ``clean-14``'s clock-stage database
+without the rule on the trunk nets gave the hub net 220.6 um, and the write
+network's subtree net ``clknet_1_0__leaf_u_write_network.stage_clk``
+133.4 um against 159.0. Commit d0d7627 made the top's global route take the trunk nets without
+their rule, put back at once, and the trunk stage route them with it, alone,
+on those guides. With that and the two other fixes, ``trial-14``'s global
+route (both sessions at 4 threads, on ``clean-14``'s partition) sized
 ``clkbuf_leaf_4_clk`` alone (131.0 ps), took the hub net direct, and ended
 with the top's registers clocked from 403.3 to 478.5 ps at SS (``clean-14``:
 408.9 to 570.5 ps), setup +20.0 ps and hold +10.0 ps (``clean-14``: +10.7 and
 +9.1 ps), setup into ``u_cluster2/adv`` +39.4 ps and into ``u_cluster0/adv``
-+84.1 ps (+38.4 and +10.7 ps), and 3,954 hold cells (3,478). Two further steps were tried and not kept: rerouting a
++84.1 ps (+38.4 and +10.7 ps), and 3,954 hold cells (3,478).
+
+The rule is not the cause, and without it the global route no longer held
+the trunk nets to M6 and M7. In ``clean-15``'s global route (the full run of
+d0d7627 at 11 threads, on its own partition) the hub net detoured again, to
+361.9 um of guides on M5 to M7 along the die's north edge, 157.9 um of them
+on M5, below the trunk layers,
+and the hub stage's leaves read 643 to 650 ps at SS against 470 to 484 ps
+for the latest others; the repairs then worked against that (setup -153.5
+and hold -135.2 ps before them, +26.9 and +10.0 ps after). Across the central
+channel (a window of x 128 to 132 um, y 100 to 122 um) 54 signal nets had
+guides on M6 in ``clean-15``, against 21 in ``clean-13`` and 26 in
+``clean-14``, and the net's direct way west to its leaves in the channel
+between C2 and C3 is M6 along that channel, the only horizontal trunk layer
+there. The trunk stage's detour check, which counts guides on the trunk
+layers only, did not see the net, whose M6 and M7 guides alone came within
+its bound. So the cause that stands is the signal nets filling the central
+channel's M6 before the trunk is routed; commit 6868b18 reverts d0d7627, and
+a fix that gives the trunk that layer first, before the repairs, is not
+done. The check in the trunk stage stays as a guard for a detour on the
+trunk layers, as in ``clean-14``. Two further steps were tried and not kept: rerouting a
 detoured net in the incremental global route, with its driver pin
 reconnected and ``-infinite_cap``, changed no guide; reading back a guide
 file with the detoured nets routed alone gave parasitics that the repair
@@ -449,3 +471,50 @@ These were counted, not traced segment by segment; the classes of item 4
 of this attempt (the partition's jogs in another pin's window, the
 partition clock driver beside the notch, pin zones that still join) were
 not worked on in this round.
+
+The partition with the features on (``clean-15``)
+-------------------------------------------------
+
+``clean-15`` is ``make signoff NUM_THREADS=11 SIGNOFF_JOBS=6`` in a fresh
+clone of 930202c with an empty build folder, from 02:43 UTC. The clone took
+a27f1d1 and d0d7627 at 03:33 UTC, during the partition's detailed route;
+those commits change only ``flow/top_grt.tcl`` and ``flow/hold_stems.tcl``,
+which no partition stage before the ECO reads, so the partition's stages
+are those of a fresh run of d0d7627. Its ECO, sign-off and checks ran after
+the update. The partition came out as in ``clean-11``:
+
+=================================== ================ ================
+Figure                              ``clean-13``     ``clean-15``
+=================================== ================ ================
+partition sign-off                  PASS, 28 passed  PASS, 28 passed
+setup, hold (sign-off)              +11.1, +5.6 ps   +8.2, +4.8 ps
+cell area, wire                     3,206.8 um2,     3,220.5 um2,
+                                    165,340 um       166,930 um
+clock at SS, flow's final report    40.9 ps skew,    48.8 ps skew,
+                                    240.1 ps         244.4 ps
+                                    insertion        insertion
+segments below M5                   43               19
+scan shift                          4 chains pass    4 chains pass
+=================================== ================ ================
+
+The partition's setup margin fell by 2.9 ps and its skew rose by 7.9 ps to
+within 1.2 ps of its budget of 50 ps: the spread trunk cells stand up to
+19.2 um from where the tree builder put them (259 of 308 units moved), and
+the trunk nets between them are longer. The rules check found 19 segments
+below M5, as many as ``clean-11``, whose 19 were jogs in another trunk
+pin's window; ``clean-15``'s were not traced segment by segment. The trunk
+stage reported 11 nets with wire below M5
+outside their own windows and no net detoured.
+
+The top's build of ``clean-15`` had passed its trunk stage and was in
+detailed route when this was written. Its global route is d0d7627's, with
+the hub net detoured as above; the trunk stage routed three other trunk
+nets again alone and left the hub net's wire at 356.0 um on M6 and M7
+(175.1 and 180.9 um). The rules check on the trunk-stage database found 23
+segments below M6 (``clean-13``: 70 at the same stage): 5 on
+``clock_partitions``, 5 on ``clknet_1_1_0_clk``, 3 on
+``clknet_0_u_hub_stage.stage_clk``, 2 each on
+``clknet_0_u_dma.response1_clk``, ``clknet_0_u_apb.scratch_clk``,
+``clknet_0_pclk`` and ``clknet_0_clk``, and one each on the write network's
+and the input buffer's gate roots. Nothing after the trunk stage is
+recorded here.

@@ -22,16 +22,21 @@ build. The design is not signed off as a whole: the rules check stays open
 at both levels (43 and 78 clock segments below the trunk layers), after the
 attempts listed in `signoff/pending`. Release 1.2 holds release 1.1's design
 (commit dcaa52c, run `clean-10`), and every figure below is equal in both
-runs. The commits after it (17cf925 to d0d7627) change the flow so that the
-clock features can ship: the top's hold repair keeps off the nets into the
-partitions, slow clock leaves are sized at global route, and the trunk nets
-are routed globally without their spacing rule; both features are on again
-at both levels. That flow has been run in trials on copies of earlier builds
-to the top's trunk stage (`trial-13`, `trial-14`, `runs/clock_layers.rst`);
-its full run `clean-15` (`make signoff NUM_THREADS=11` from a clean clone)
-had built and extracted the partition but not the top when this was
-written, so no figure in this file comes from the latest flow, and release
-1.3 has not shipped.
+runs. The commits after it change the flow so that the clock features can
+ship: the top's hold repair keeps off the nets into the partitions
+(17cf925), slow clock leaves are sized at global route (17cf925, a27f1d1),
+and the trunk stage routes a trunk net that the global route detoured on the
+trunk layers again, alone; both features are on again at both levels
+(930202c). A step that routed the trunk nets globally without their spacing
+rule (d0d7627) was reverted (6868b18). The flow was run in trials on copies
+of earlier builds to the top's trunk stage (`trial-13`, `trial-14`,
+`runs/clock_layers.rst`), and in the full run `clean-15` of d0d7627, whose
+partition ended `SIGNOFF PASS picrite_cluster: 28 passed` with 19 clock
+segments below M5 (43 in release 1.2), setup +8.2 ps and a skew of 48.8 ps
+against its budget of 50, and whose top was in detailed route when this was
+written, with 23 segments below M6 at its trunk stage (70 in `clean-13`). No
+figure in this file comes from the latest flow, and release 1.3 has not
+shipped.
 
 ## RTL freeze
 
@@ -134,8 +139,12 @@ Open, each with its figure and cause in `signoff/pending` and
   release 1.2. The fifth attempt fixes the three side effects at their
   causes in the flow (`runs/clock_layers.rst`) and turns both features on
   again; in `trial-14` the top's trunk stage left 34 segments below M6, 12
-  of them on the partition clock driver's net beside the notch. Its full
-  run `clean-15` had not ended when this was written (`rules_check`).
+  of them on the partition clock driver's net beside the notch. In the full
+  run `clean-15` (d0d7627, since reverted) the hub stage's subtree net still
+  detoured in the global route (361.9 um of guides for a 199.2 um spanning
+  tree, hub registers clocked up to 650 ps at SS at global route), because
+  signal nets fill the central channel's M6 before the trunk is routed; that
+  cause has no fix yet (`rules_check`).
 
 ## Releases
 
