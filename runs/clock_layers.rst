@@ -357,7 +357,11 @@ global route went from +8.8 to +15.4 ps, and global route's hold cells
 from 3,637 to 2,890, with hold met to 6.8 ps. On a copy of ``clean-14``'s
 top (``trial-14``, top features on), the first version left eight
 coefficient memory data pins on such nets 2.7 to 10.4 ps short of hold,
-since SRAM pins were not mended yet; the version committed mends them.
+since SRAM pins were not mended yet; the version committed mends them. The
+ECO's path through it was run once, as the top's first ECO pass on a copy
+of ``clean-13``'s routed top and its sign-off extraction (4 threads, features
+off): it held 5,693 nets, mended none, and went on to the detailed route;
+that pass's result was not read.
 
 The ECO's route of clock nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
