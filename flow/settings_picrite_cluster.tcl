@@ -81,9 +81,8 @@ set clock_route_layers {M5 M6}
 # off those nets (flow/hold_stems.tcl); the ECO's route of sized clock leaves,
 # now sized at global route; and a trunk net that the global route detoured,
 # routed again alone in the trunk stage where the detour is on the trunk
-# layers (flow/trunk_detours.tcl). The top's global route still detours the
-# hub stage's subtree where the signal nets fill the central channel's M6,
-# and the repairs before the trunk stage work against that (clean-15).
+# layers (flow/trunk_detours.tcl). At the top, a trunk net that the global
+# route detoured is routed again before the repairs (flow/grt_detours.tcl).
 set trunk_window 0.9
 set trunk_window_gap 0.1
 set trunk_spread_radius 20.0

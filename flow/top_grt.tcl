@@ -6,6 +6,7 @@ source flow/rules.tcl
 source flow/top_views.tcl
 source flow/hold_mend.tcl
 source flow/hold_stems.tcl
+source flow/grt_detours.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 
@@ -42,6 +43,11 @@ foreach {layer adjustment} $grt_lower_adjustments {
 set congestion $build_dir/5_1_grt_congestion.rpt
 file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations $grt_iterations -verbose
+
+# Route detoured trunk nets again before any repair (flow/grt_detours.tcl)
+# The trunk stage checks again and routes a net that is still detoured there alone.
+set trunk_level [[[ord::get_db_tech] findLayer [lindex $clock_route_layers 0]] getRoutingLevel]
+set rerouted [grt_fix_detours $block $trunk_level $trunk_detour_ratio $trunk_detour_excess]
 
 # Repair against global-route parasitics
 # scan_en and scan_mode are freed for hold repair, as after the tree.
@@ -124,6 +130,9 @@ foreach command {
 } {
   tee -file $report -append $command
 }
+
+# Guides on the trunk layers for the trunk nets routed again (flow/grt_detours.tcl)
+grt_guides_on_trunk_layers $block $rerouted $trunk_level
 
 # Save
 write_db $build_dir/5_1_grt.odb
