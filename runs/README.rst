@@ -369,6 +369,16 @@ The record of each run is the file named in the first column.
      - 0
      - partition 0; rules check 19 (partition, final) and 23 (top, trunk stage)
      - partition 3,220.5 um2 of cells, skew 48.8 ps at SS; hub net detoured at the top's global route
+   * - ``trial-15`` (``clock_layers.rst``)
+     - 6f4c97f's global route on a copy of ``clean-15``'s top clock-stage database
+     - picrite
+     - global route at 11 threads, then the trunk stage at 4: the hub net's detour routed again before the repairs (348.8 to 196.7 um)
+     - +20.6 (global route)
+     - 0
+     - +10.0
+     - 0
+     - trunk: 0; rules check 25 below M6 at the trunk stage (4 threads)
+     - 318 hold cells at global route; registers clocked 216.1 to 468.0 ps at SS
    * - ``partition-adv`` (``clock_layers.rst``)
      - c341d8d with both features on in the partition
      - partition

@@ -520,5 +520,73 @@ segments below M6 (``clean-13``: 70 at the same stage): 5 on
 ``clknet_0_u_hub_stage.stage_clk``, 2 each on
 ``clknet_0_u_dma.response1_clk``, ``clknet_0_u_apb.scratch_clk``,
 ``clknet_0_pclk`` and ``clknet_0_clk``, and one each on the write network's
-and the input buffer's gate roots. Nothing after the trunk stage is
-recorded here.
+and the input buffer's gate roots. The top then reached its first ECO
+pass's final database, whose rules check found 23 segments below M6, as
+at the trunk stage; the ECO sized no clock leaf, and its sign-off
+extraction read 354.5 ps of slew at the inputs of the hub stage's leaf
+buffers on the detoured net, against a limit of 320 ps. The run stopped in
+the second ECO pass when the session ended, and the top was not signed off.
+
+The detour fixed before the repairs (``trial-15``)
+--------------------------------------------------
+
+Commit 6f4c97f routes a detoured trunk net again in the top's global
+route, before any repair (``flow/grt_detours.tcl``). After the first
+global route, a trunk net whose guides on the trunk layers exceed its
+pins' spanning tree by the trunk stage's bounds (a quarter and 20 um) is
+routed again in the global router's incremental mode with no bound on
+capacity. The incremental route takes only nets whose pins changed, so the
+net loses one load pin for a first round and gets it back in a second. A
+trial on ``clean-14``'s clock-stage database at 3 threads, where the net
+detours, showed the way: 322.6 um of guides became 197.8 um for a spanning
+tree of 198.9 um, and the global route still reported no overflow, so the
+direct way west along the channel between C2 and C3 had room. The
+incremental route does not keep a net to the clock layers, though: it put
+38 um of the hub net on M5 and 15 um on M4. The repairs time the net on
+that route, whose length is the direct way's, and before the stage saves
+its database each net routed again takes guides on the trunk layers from a
+global route of its own with every other net held, as the trunk stage's
+guard does.
+
+``trial-15`` ran the global route of 6f4c97f on a copy of ``clean-15``'s
+clock-stage database at 11 threads, the thread count of ``clean-15`` and of
+the release run, whose clock-stage database it equals where the partition
+does:
+
+=================================== =================== ===================
+Figure at global route              ``clean-15``        ``trial-15``
+=================================== =================== ===================
+hub net after the first route       361.9 um on M5 to   348.8 um on M6 and
+                                    M7 (spanning tree   M7
+                                    199.2 um)
+hub net when the stage ends         as above            196.7 um on M6 and
+                                                        M7
+other nets routed again             none                ``clknet_leaf_1_clk``
+                                                        (108.3 to 72.4 um,
+                                                        spanning tree
+                                                        73.1 um)
+worst setup, hold before repair     -153.5, -135.2 ps   -82.4, -8.9 ps
+worst setup, hold after repair      +26.9, +10.0 ps     +20.6, +10.0 ps
+hold cells inserted at global route not read            318
+top registers at SS                 not read            216.1 to 468.0 ps
+clock leaves sized                  not read            none
+=================================== =================== ===================
+
+``clean-15``'s figures are of d0d7627's global route, without the trunk's
+spacing rule. With the rule, ``trial-15``'s first route detoured the hub
+net as well, as did a route of the same database at 2 threads (348.8 um,
+156 um of it on M6 and 172 on M7), so the detour does not come from the
+rule or its removal.
+
+``trial-15``'s trunk stage, run at 4 threads on that database, found no
+trunk net detoured, routed the trunk with no violation, and left 25
+segments below M6 by the rules check. ``scripts/rules_trace.tcl`` put
+every one of them inside another trunk pin's window: 17 on
+``clock_partitions`` beside the notch (x 203 to 216 um, y 106 to 142 um),
+5.9 to 35.5 um from its own pins, where it passes over the windows of the
+register tree's delay line (``delaybuf_11_clk``, ``delaybuf_12_clk``) and
+of the input buffer's gate subtree and steps down to M2 to M5 to change
+tracks (the longest 2.1 um on M2); 4 on ``clknet_leaf_0_clk`` beside an
+APB counter gate; 2 on ``clknet_0_u_dma.response1_clk``; one each on
+``clknet_leaf_1_clk`` and ``clknet_0_u_coef_memory.coef_clk``. This is the
+class that the partition's 19 segments fall in.
