@@ -379,6 +379,26 @@ The record of each run is the file named in the first column.
      - 0
      - trunk: 0; rules check 25 below M6 at the trunk stage (4 threads)
      - 318 hold cells at global route; registers clocked 216.1 to 468.0 ps at SS
+   * - ``clean-16`` (``release.rst``)
+     - partition from a fresh clone of 6deefc0, then ``make signoff`` of 6f4c97f in the same build folder
+     - both
+     - ``make signoff`` at 11 threads: SIGNOFF PASS at both levels; flat timing pass (skew 67.7 ps at SS); targets failed on 4 of 471 partition input registers over 10 um
+     - partition +8.2, top +2.1 (sign-off); flat +23.9
+     - 0
+     - partition +4.8, top +5.1 (FF, sign-off); flat +5.1
+     - 0
+     - 0 at both levels; rules check 19 and 25
+     - top 2,241.1 um2 of cells, 323,981 um of wire; not a release
+   * - ``trial-16`` (``clock_layers.rst``)
+     - 6f4c97f with the trunk stage's M4 windows cut to 0.3 um (not committed)
+     - picrite_cluster
+     - trunk stage at 3 threads on a copy of ``clean-16``'s global route; 0.15 um stopped at 96 violations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - trunk: 0 after 7 passes; rules check 11 below M5 (19 in ``clean-16``)
+     - trunk stage only
    * - ``partition-adv`` (``clock_layers.rst``)
      - c341d8d with both features on in the partition
      - partition

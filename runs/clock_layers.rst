@@ -590,3 +590,77 @@ tracks (the longest 2.1 um on M2); 4 on ``clknet_leaf_0_clk`` beside an
 APB counter gate; 2 on ``clknet_0_u_dma.response1_clk``; one each on
 ``clknet_leaf_1_clk`` and ``clknet_0_u_coef_memory.coef_clk``. This is the
 class that the partition's 19 segments fall in.
+
+The classes that remain (``clean-16``, ``trial-16``)
+----------------------------------------------------
+
+With the three side effects fixed, the release run ``clean-16``
+(``runs/release.rst``) left 19 segments below M5 in the partition and 25
+below M6 at the top. ``scripts/rules_trace.tcl`` put every one of the 44
+inside another trunk pin's window, the class of item 4's partition jogs:
+a trunk net passes over a window on the lowest trunk layer and steps down
+into it to change tracks.
+
+============================================== ======= ======================================
+Net, ``clean-16``                              Count   Where the segment lies
+============================================== ======= ======================================
+partition: register file gate roots            12      M3 and M4 jogs of 0.04 to 1.97 um in
+(``gen_register`` 10, 13, 16, 17, 19, 20,              the windows of neighbouring register
+21, 23)                                                gates and their root buffers
+partition: return buffer gate root             4       M4, 0.22 to 0.41 um, in windows of the
+(``gen_entry[2]``)                                     other entries' gates and the DMA slot
+                                                       gate
+partition: main tree (``clknet_2_1_0_clk``,    3       M4, 0.22 um, in the windows of the
+``clknet_2_2_0_clk``)                                  delay line, the remote clock subtree
+                                                       and a register gate
+top: ``clock_partitions``                      17      M2 to M5, up to 2.1 um, beside the
+                                                       notch (x 203 to 216 um, y 106 to
+                                                       142 um), 5.9 to 35.5 um from its own
+                                                       pins, in the windows of the register
+                                                       tree's delay line and the input
+                                                       buffer's gate subtree
+top: ``clknet_leaf_0_clk``                     4       M4 and M5 beside an APB counter gate
+top: ``clknet_0_u_dma.response1_clk``          2       M4 and M5 beside its own driver, in
+                                                       its gate's window
+top: ``clknet_leaf_1_clk``,                    2       M5, 0.28 um each, in the hub stage's
+``clknet_0_u_coef_memory.coef_clk``                    and the capture gate's windows
+============================================== ======= ======================================
+
+The top's rules check read 25 at the trunk stage, 25 after the detailed
+route and 25 after each ECO pass, the same segments each time: neither ECO
+pass routed a trunk net again (item 2 of the attempt).
+
+The step that this trace points at is a window that a passing net cannot
+use to change tracks. ``trial-16`` ran the partition's trunk stage on a copy
+of ``clean-16``'s global-route database at 3 threads with the windows on
+M4, the layer under the trunk, cut to 0.3 um round each pin while M2 and M3
+kept 0.9 um (a change to ``flow/drt_trunk.tcl`` in the trial's copy only,
+not committed):
+
+========================================= ============= =============== ===============
+Partition trunk stage                     ``clean-16``  0.3 um on M4    0.15 um on M4
+========================================= ============= =============== ===============
+router passes to no violation             3             7               not reached: 96
+                                                                        after 11 passes,
+                                                                        stopped
+segments below M5 (rules check)           19            11              not read
+========================================= ============= =============== ===============
+
+At 0.3 um, 6 of the 11 left are single track changes of 0.22 um on M4
+within 0.9 um of another trunk pin; at 0.15 um the router could no longer
+reach some pins. The step was judged at the trunk stage only and is not
+in release 1.3: it changes the partition, whose build the release had
+finished, and a full run with it did not fit in the session. The top's
+``clock_partitions`` class was not tried: the same window step applies to
+its M5, and keeping the delay line and the input buffer's gates off the
+driver's route would need the top's trunk cells placed round it.
+
+Pictures of ``clean-16``'s final DEFs by ``scripts/clock_spot_image.py``
+(the net's trunk wires blue, its wires below the trunk red):
+
+* ``doc/images/clock_spot_picrite_cluster_clean16.png``:
+  ``clknet_0_regfile.gen_register[13].gate.gated_clk`` at (36.5, 23) to
+  (44.5, 31) um, its 1.97 um M4 jog, the partition's longest.
+* ``doc/images/clock_spot_picrite_clean16.png``: ``clock_partitions`` at
+  (206.5, 128.5) to (218.5, 143.5) um beside the notch, with its M2 to M5
+  jogs through the delay line's and the input buffer's windows.

@@ -25,18 +25,22 @@ attempts listed in `signoff/pending`. Release 1.2 holds release 1.1's design
 runs. The commits after it change the flow so that the clock features can
 ship: the top's hold repair keeps off the nets into the partitions
 (17cf925), slow clock leaves are sized at global route (17cf925, a27f1d1),
-and the trunk stage routes a trunk net that the global route detoured on the
-trunk layers again, alone; both features are on again at both levels
-(930202c). A step that routed the trunk nets globally without their spacing
-rule (d0d7627) was reverted (6868b18). The flow was run in trials on copies
-of earlier builds to the top's trunk stage (`trial-13`, `trial-14`,
-`runs/clock_layers.rst`), and in the full run `clean-15` of d0d7627, whose
-partition ended `SIGNOFF PASS picrite_cluster: 28 passed` with 19 clock
-segments below M5 (43 in release 1.2), setup +8.2 ps and a skew of 48.8 ps
-against its budget of 50, and whose top was in detailed route when this was
-written, with 23 segments below M6 at its trunk stage (70 in `clean-13`). No
-figure in this file comes from the latest flow, and release 1.3 has not
-shipped.
+a trunk net that the top's global route detoured is routed again before
+the repairs (6f4c97f), and both features are on again at both levels
+(930202c). The run `clean-16` (`runs/release.rst`: the partition from a
+fresh clone of 6deefc0, then `make signoff NUM_THREADS=11` of 6f4c97f in the
+same build folder) signed off both levels (`SIGNOFF PASS picrite_cluster:
+28 passed`, `SIGNOFF PASS picrite: 29 passed`), passed flat timing (+23.9
+ps at SS, +5.1 ps at FF, skew 67.7 ps against 100) and cut the rules
+check's clock segments to 19 below M5 and 25 below M6 (43 and 78 in
+release 1.2). It is not release 1.3: `scripts/targets.py` found 4 of the
+partition's 471 input registers over 10 um from their pins (worst 10.42
+um), moved there by the clock stage's legalization round the spread trunk
+cells, which release 1.2 does not have. The figures below are release
+1.2's; `clean-16`'s stand beside them in `runs/release.rst`, and its
+pictures are `doc/images/picrite_routed_clean16.png`,
+`doc/images/picrite_cluster_routed_clean16.png` and one clock spot per
+level (`doc/images/clock_spot_*_clean16.png`).
 
 ## RTL freeze
 
@@ -125,26 +129,18 @@ Open, each with its figure and cause in `signoff/pending` and
 `runs/release.rst`:
 
 * the rules check: 43 clock segments below M5 in the partition and 78 below
-  M6 at the top in `clean-10`, `clean-12` and `clean-13` (52 in `clean-8`),
-  each traced to its net, driver and cause in `runs/clock_layers.rst`
-  (`scripts/rules_trace.tcl`). Three attempts worked on the router (trunk
-  alone, straps spread, lower layers blocked but for pin windows). The
-  fourth spread the trunk cells and parted their windows. At both levels
-  (`clean-11`) it left 19 in the partition but cost the top's `bundle_valid`
-  path into `u_cluster2` its setup (-31.4 ps), partly because the
-  partition's own hold cells on `adv` grew from 107.9 to 126.2 ps at SS
-  at global route. At the top alone (`clean-14`) both levels signed off
-  with 69 at the top, 44 of them on clock nets that the ECO routes again,
-  but flat skew rose to 149.2 ps. Both features were therefore off in
-  release 1.2. The fifth attempt fixes the three side effects at their
-  causes in the flow (`runs/clock_layers.rst`) and turns both features on
-  again; in `trial-14` the top's trunk stage left 34 segments below M6, 12
-  of them on the partition clock driver's net beside the notch. In the full
-  run `clean-15` (d0d7627, since reverted) the hub stage's subtree net still
-  detoured in the global route (361.9 um of guides for a 199.2 um spanning
-  tree, hub registers clocked up to 650 ps at SS at global route), because
-  signal nets fill the central channel's M6 before the trunk is routed; that
-  cause has no fix yet (`rules_check`).
+  M6 at the top in release 1.2 (`clean-13`), each traced to its net, driver
+  and cause in `runs/clock_layers.rst` (`scripts/rules_trace.tcl`). With
+  the trunk cells spread, their windows parted and the three side effects
+  of that fixed in the flow, `clean-16` left 19 and 25, every one a jog of
+  a trunk net inside another trunk pin's window (17 of the top's on the
+  partition clock driver's net beside the notch). Cutting the partition's
+  M4 windows to 0.3 um left 11 at its trunk stage in a trial (`trial-16`),
+  not committed (`rules_check`);
+* with the clock features on, 4 of the partition's 471 input registers lie
+  over 10 um from their pins (worst 10.42 um, `dma_in_write`), beside the
+  DMA slot gate's spread subtree buffers (`input_registers`). This blocks
+  release 1.3; main's flow has the features on.
 
 ## Releases
 
