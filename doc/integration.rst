@@ -358,13 +358,14 @@ R2   sixth after ``rst_n`` rises  ``seq_stall`` and ``dma_req_ready`` follow
 ==== ============================ ==========================================
 
 While the core reset is held, every DMA request accepted before E1 is
-answered, with ``dma_rsp_error`` high where its access was lost. Take those
+answered, with ``dma_rsp_error`` high where it was not performed. Take those
 responses before the core reset has been held for 16 cycles, when the DMA
 port state is cleared. An APB access to a ``clk`` register completes with
-``pslverr`` high and ``prdata`` zero while the core reset is seen in
-``pclk``. The APB reset clears the APB domain alone, holds ``pready``
-and ``pslverr`` low, and leaves the core running. Start the first APB access
-no earlier than the fourth ``pclk`` edge after ``presetn`` rises. The full
+``pslverr`` high and ``prdata`` zero while STATUS bit 0 is 1. The APB reset
+clears the APB domain alone, holds ``pready`` and ``pslverr`` low, and leaves
+the core running. Drive the setup phase of the first APB access no earlier
+than the cycle after the fourth ``pclk`` edge after ``presetn`` rises, so that
+the fifth edge or a later one samples it. The full
 rules are in the Picrite-RF interface, section Resets, and the reasons in the
 Picrite-RF plan, section Resets.
 

@@ -376,11 +376,15 @@ Transfers
 ~~~~~~~~~
 
 A request is accepted at the end of a cycle in which ``dma_req_valid`` and
-``dma_req_ready`` are high. Every accepted request, read or write, gets
-exactly one response, in the order of acceptance. A response is taken at the
-end of a cycle in which ``dma_rsp_valid`` and ``dma_rsp_ready`` are high.
-``dma_req_ready`` and ``dma_rsp_valid`` are register outputs and do not depend
-on inputs of the same cycle. The block holds up to two requests in its request
+``dma_req_ready`` are high. A request may be changed or withdrawn until it is
+accepted. Requests are performed one at a time in the order of acceptance.
+Every accepted request, read or write, gets exactly one response, in the
+order of acceptance. A response is taken at the end of a cycle in which
+``dma_rsp_valid`` and ``dma_rsp_ready`` are high. Once ``dma_rsp_valid`` is
+high, it and the response stay unchanged until the response is taken, or
+until the port state is cleared in a core reset. ``dma_req_ready`` and
+``dma_rsp_valid`` are register outputs and do not depend on inputs of the
+same cycle. The block holds up to two requests in its request
 buffer; a master that keeps ``dma_rsp_ready`` low stops further acceptance
 once the responses fill the response buffer.
 
@@ -434,10 +438,13 @@ Offset Name       Domain  Type Description
 ====== ========== ======= ==== ===============================================
 0x000  ID         pclk    RO   0x50524631
 0x004  SCRATCH    pclk    RW   Free for software
-0x008  STATUS     pclk    RO   Bit 0: the core reset is active, as seen in
-                               ``pclk``
+0x008  STATUS     pclk    RO   Bit 0: the core reset from E1 to R1, taken
+                               into ``pclk`` by a two-flop synchronizer, so
+                               a core reset shorter than one ``pclk`` period
+                               may not show. Bits 31:1 read as 0
 0x010  CTRL       clk     RW   Bit 0: counters enabled. Writing 1 to bit 1
-                               clears all four counters; it reads as 0
+                               clears all four counters; it reads as 0.
+                               Bits 31:2 read as 0
 0x014  BUNDLES    clk     RO   Accepted bundles while counting
 0x018  STALLS     clk     RO   Cycles with ``seq_stall`` high while counting
 0x01C  FREEZES    clk     RO   Freeze cycles (conflict or DMA escalation)
@@ -447,17 +454,18 @@ Offset Name       Domain  Type Description
 ====== ========== ======= ==== ===============================================
 
 Counters are 32 bits and wrap. A write to a read-only register is ignored
-without an error. An access to any other offset completes with ``pslverr``
-high and ``prdata`` zero.
+without an error. An access to any other offset completes in its first
+access cycle with ``pslverr`` high and ``prdata`` zero.
 
 An access to a ``pclk`` register completes in its first access cycle (no wait
 states). An access to a ``clk`` register crosses into the core domain by a
 four-phase request and acknowledge, with the data held steady while it is
 sampled, and completes in the access cycle after the acknowledge arrives,
-within 6 ``pclk`` cycles. A read returns a single, consistent value of the
-register. While the core reset is active as seen in ``pclk``, an access to a
+within 6 ``pclk`` cycles, setup phase included. A read returns a single,
+consistent value of the register. While STATUS bit 0 is 1, an access to a
 ``clk`` register completes within the same bound with ``pslverr`` high and
-``prdata`` zero, and a request already in progress is abandoned.
+``prdata`` zero, and a request already in progress is abandoned. A write that
+completes with ``pslverr`` may still take effect when the core reset ends.
 
 Resets
 ------
@@ -489,13 +497,16 @@ normally.
 The core reset clears: the input buffer, every pipeline position (no bundle
 held), the freeze control, ``seq_flag`` and ``seq_flag_valid``, the
 crossbar, the DMA engine, CTRL and the four counters. It does not clear the
-register files, the accumulators or any SRAM; their contents are undefined
-after power-up and are kept through a core reset. A bundle accepted before E1
+register files, the accumulators, the coefficient gather register or any
+SRAM; their contents are undefined after power-up and are kept through a
+core reset. A bundle accepted before E1
 may be lost. Software must treat the pipeline contents as lost.
 
 Every DMA request accepted before E1 gets its response. A write that was not
 performed, and a read whose data was lost, are answered with
-``dma_rsp_error`` high and ``dma_rsp_rdata`` zero. These responses are
+``dma_rsp_error`` high and ``dma_rsp_rdata`` zero. A request is performed
+whole or not at all, so a write answered with an error has changed nothing,
+and one answered without an error has been performed whole. These responses are
 delivered while the reset is held, as ``dma_rsp_ready`` allows. Once the
 core reset has been held for 16 cycles, the DMA port state is cleared, so a
 response that the master has not taken by then is dropped. At power-up, hold
@@ -507,9 +518,12 @@ APB reset
 
 ``presetn`` is synchronized into ``pclk`` and resets the APB domain alone.
 The APB logic is reset at the third ``pclk`` edge after ``presetn`` falls.
-Start the first access no earlier than the fourth ``pclk`` edge after
-``presetn`` rises, because the synchronizer releases the APB logic at that
-edge. As for ``rst_n``, a change close to an edge can make both edges one
+Drive the setup phase of the first access no earlier than the cycle after the
+fourth ``pclk`` edge after ``presetn`` rises, so that the fifth edge or a
+later one samples it. The synchronizer releases the APB logic at the fourth
+edge, and the APB logic decodes only a setup phase, so an access whose setup
+phase is sampled earlier is never answered and ``pready`` stays low until the
+next APB reset. As for ``rst_n``, a change close to an edge can make both edges one
 later. The reset clears the APB state machine, SCRATCH, and the ``pclk``
 side of the crossing. An
 access in progress is abandoned. A core-domain write whose request has reached

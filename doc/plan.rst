@@ -239,11 +239,18 @@ edge after the reset register clears. The DMA ready register is closed by the
 same signal. This gives the order in the interface document: ports close at
 E1, logic reset at E2, logic leaves reset at R1, ports open at R2.
 
-The DMA request and response buffers are not cleared by the core reset
-directly. While the reset is held, every request still in them is answered
-with an error response. A 16-bit shift register, filled with ones while the
-reset is held, clears them once it is full, which also gives them a defined
-state after power-up.
+The DMA engine, its buffers and slots are not cleared by the core reset
+directly, so that a request is performed whole or not at all. From E1 the
+engine starts no beat. The beat in flight at E1 completes while the reset is
+held and is answered normally: after E2 the core uses no SRAM, so its halves,
+or its coefficient access, are performed within two cycles, and its response
+enters the response buffer by the third edge after E2. Each request behind
+it, never started, is answered with an error response. A 16-bit shift
+register, filled with ones while the reset is held, clears the engine, both
+buffers and the coefficient slot once it is full, and each partition's DMA
+slots have a shift register of their own that clears them at the same edge.
+The clear also gives all of them a defined state after power-up, and comes
+long after the beat in flight has completed.
 
 The core reset state is carried into ``pclk`` by a two-flop synchronizer
 (STATUS bit 0). APB accesses to core-domain registers use a four-phase

@@ -251,15 +251,32 @@ puts "cts: clock_double_spacing on [llength [dict get $tree above_leaf]] nets ab
 # one net (clean-10). Each gate now abuts its root buffer, so that the net
 # between them stays within pin access, and no two trunk cells stand within
 # two window reaches of each other.
+# Trunk cells keep clear of the input registers, which stand FIRM while the
+# tree is legalized: legalization round the spread cells of the DMA slots'
+# gated subtree had moved four of them 2.9 um farther from their pins, to
+# 10.4 um (clean-16).
 source flow/trunk_cells.tcl
+source scripts/boundary.tcl
+set input_registers {}
+foreach {port inst} [boundary_registers $block $boundary_skip] {
+  dict set input_registers [$inst getName] $inst
+}
+set input_registers [dict values $input_registers]
 set trunk_cells [spread_trunk_cells $block [dict get $tree above_leaf] [ord::microns_to_dbu [expr {$trunk_window + $trunk_window_gap}]] \
-  [ord::microns_to_dbu $trunk_spread_radius]]
+  [ord::microns_to_dbu $trunk_spread_radius] $input_registers]
 
 # Legalize the tree
 # The trunk cells are released once the others stand clear of them, so that
 # later legalization can keep the padding of their neighbours.
+set held {}
+foreach inst $input_registers {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
-foreach inst $trunk_cells {
+foreach inst [concat $trunk_cells $held] {
   $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement

@@ -9,8 +9,9 @@
 # A unit stays where it is if its zone is free, and else takes the nearest
 # free place on the site grid within radius. Longer chains are seated first,
 # then by name, and every cell ends FIRM, so that legalization moves the
-# other cells round them.
-proc spread_trunk_cells {block nets reach radius} {
+# other cells round them. No unit is seated over a cell of keep or beside it
+# within one site, and a unit that holds such a cell stays where it is.
+proc spread_trunk_cells {block nets reach radius {keep {}}} {
   if {$radius <= 0} {
     puts "cts: trunk cells not spread"
     return {}
@@ -68,7 +69,17 @@ proc spread_trunk_cells {block nets reach radius} {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
   }
   set bucket [ord::microns_to_dbu 5.0]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set obstacles {}
+  set held {}
+  foreach inst $keep {
+    if {[dict exists $cells [$inst getName]]} {
+      dict set held [$inst getName] 1
+      continue
+    }
+    set box [$inst getBBox]
+    trunk_index obstacles [list [expr {[$box xMin] - $site}] [$box yMin] [expr {[$box xMax] + $site}] [$box yMax]] $bucket
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $cells [$inst getName]]} {
       continue
@@ -86,7 +97,6 @@ proc spread_trunk_cells {block nets reach radius} {
   }
 
   # Lay out the search: offsets on the site grid and rows, nearest first
-  set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set row_base [tcl::mathfunc::min {*}[dict keys $rows]]
   set step [expr {4 * $site}]
@@ -107,6 +117,7 @@ proc spread_trunk_cells {block nets reach radius} {
   # Seat each unit
   set zones {}
   set crowded {}
+  set stayed {}
   set moved 0
   set farthest 0
   foreach unit $units {
@@ -126,8 +137,14 @@ proc spread_trunk_cells {block nets reach radius} {
     # The tree builder's buffers are not yet on rows
     set x0 [$box xMin]
     set y0 [expr {$row_base + round(double([$box yMin] - $row_base) / $row_height) * $row_height}]
+    set kept 0
+    foreach cell $chain {
+      if {[dict exists $held [$cell getName]]} {
+        set kept 1
+      }
+    }
     set seated ""
-    foreach offset $offsets {
+    foreach offset [lrange $offsets 0 [expr {$kept ? -1 : "end"}]] {
       lassign $offset distance dx dy
       set y [expr {$y0 + $dy}]
       if {![dict exists $rows $y]} {
@@ -159,7 +176,11 @@ proc spread_trunk_cells {block nets reach radius} {
     # Leave a unit that finds no free place where it is
     # Its windows are then parted from its neighbours' below the trunk.
     if {$seated eq ""} {
-      lappend crowded $name
+      if {$kept} {
+        lappend stayed $name
+      } else {
+        lappend crowded $name
+      }
       trunk_index zones [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x0 + $width + $reach}] \
         [expr {$y0 + $height + $reach}]] $bucket
       continue
@@ -179,6 +200,8 @@ proc spread_trunk_cells {block nets reach radius} {
   puts [format "cts: %d trunk cells in %d units (%d chains of two or more), %d moved, farthest %.2f um, %d left\
     in place with no free place within %.1f um: %s" [dict size $cells] [llength $units] $chained $moved \
     [ord::dbu_to_microns $farthest] [llength $crowded] [ord::dbu_to_microns $radius] [lrange $crowded 0 9]]
+  puts [format "cts: %d cells kept clear of trunk cells, %d units left in place since they hold one: %s" \
+    [llength $keep] [llength $stayed] [lrange $stayed 0 9]]
   return [dict values $cells]
 }
 

@@ -102,6 +102,7 @@ module picrite
   logic [NUM_CLUSTERS-1:0][63:0]         dma_out_rdata;
   logic [NUM_CLUSTERS-1:0]               dma_out_urgent;
   logic                                  response_taken;
+  logic                                  dma_clear;
   logic                                  coef_start;
   logic                                  coef_write;
   logic [9:0]                            coef_addr;
@@ -251,6 +252,7 @@ module picrite
   picrite_coef_memory u_coef_memory (
     .clk       (clk),
     .reset     (reset),
+    .clear     (dma_clear),
     .scan_en   (scan_en),
     .advance   (advance),
     .slot_valid(slot_valid),
@@ -280,6 +282,7 @@ module picrite
     .dma_rsp_rdata (dma_rsp_rdata),
     .dma_rsp_error (dma_rsp_error),
     .response_taken(response_taken),
+    .clear         (dma_clear),
     .dma_in_valid  (dma_in_valid),
     .dma_in_write  (dma_in_write),
     .dma_in_row    (dma_in_row),

@@ -32,6 +32,8 @@ module picrite_cluster_dma
   logic [1:0]            finished;
   logic [1:0]            performed;
   logic [COUNT_BITS-1:0] wait_count;
+  logic [15:0]           clear_shift;
+  logic                  clear;
 
   // Hold the beat in the two half slots
   picrite_clock_gate slot_gate (
@@ -47,12 +49,26 @@ module picrite_cluster_dma
     wdata <= dma_in_wdata;
   end
 
+  // Clear the slots once the core reset has been held 16 cycles
+  // A beat that reached the slots before the reset is still performed whole
+  // while the reset is held, so only this late clear defines the slots after
+  // power-up.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_shift <= {clear_shift[14:0], 1'b1};
+    end else begin
+      clear_shift <= '0;
+    end
+  end
+
+  assign clear = clear_shift[15];
+
   // Perform a half when the core leaves its SRAM free
   assign go = pending & ~core_use;
   assign performed = finished | (go & {2{write}}) | capture;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (clear) begin
       pending <= '0;
       capture <= '0;
       finished <= '0;

@@ -5,6 +5,7 @@ module picrite_coef_memory
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       clear,
   input  logic                       scan_en,
   input  logic                       advance,
 
@@ -120,7 +121,7 @@ module picrite_coef_memory
   assign dma_row = dma_addr[8:1];
   assign dma_half = dma_addr[0];
   assign gather_only = dma_write && !dma_half;
-  assign perform = pending && !reset && (gather_only || !core_read[dma_bank]);
+  assign perform = pending && (gather_only || !core_read[dma_bank]);
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -128,8 +129,10 @@ module picrite_coef_memory
     end
   end
 
+  // A beat started before a core reset is performed while the reset is held,
+  // and the engine's port clear defines the slot after power-up
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (clear) begin
       pending <= 1'b0;
       dma_done <= 1'b0;
     end else begin

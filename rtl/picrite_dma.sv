@@ -18,6 +18,7 @@ module picrite_dma
   output logic [63:0]                   dma_rsp_rdata,
   output logic                          dma_rsp_error,
   output logic                          response_taken,
+  output logic                          clear,
 
   output logic [NUM_CLUSTERS-1:0]       dma_in_valid,
   output logic                          dma_in_write,
@@ -38,7 +39,6 @@ module picrite_dma
   localparam int RESPONSE_BITS = 1 + 64;
 
   logic [15:0]                clear_shift;
-  logic                       clear;
 
   logic                       request_accept;
   logic [REQUEST_BITS-1:0]    request_in;
@@ -79,7 +79,7 @@ module picrite_dma
   logic                       response0_clk;
   logic                       response1_clk;
 
-  // Clear both buffers once the core reset has been held 16 cycles
+  // Clear the engine and both buffers once the core reset has been held 16 cycles
   always_ff @(posedge clk) begin
     if (reset) begin
       clear_shift <= {clear_shift[14:0], 1'b1};
@@ -143,20 +143,25 @@ module picrite_dma
   assign head_cluster = head_addr[9:8];
 
   // One beat in flight, started only with room for its response
-  assign start = ~reset & request_valid0 & ~busy & ~response_valid1;
-  assign done = ~reset & busy & (head_coef ? coef_done : dma_out_done[head_cluster]);
-  assign lost = reset & request_valid0 & ~response_valid1;
+  // In a core reset no beat starts, the beat in flight completes with its
+  // normal response, and each request behind it is answered as lost. The
+  // clear can act one edge after the reset ends, so no beat starts before it.
+  assign start = ~reset & ~clear & request_valid0 & ~busy & ~response_valid1;
+  assign done = busy & (head_coef ? coef_done : dma_out_done[head_cluster]);
+  assign lost = reset & request_valid0 & ~busy & ~response_valid1;
   assign pop = done | lost;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (clear) begin
       busy <= 1'b0;
-      dma_in_valid <= '0;
     end else begin
       busy <= start | (busy & ~done);
-      for (int c = 0; c < NUM_CLUSTERS; c++) begin
-        dma_in_valid[c] <= start && !head_coef && head_cluster == 2'(c);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      dma_in_valid[c] <= start && !head_coef && head_cluster == 2'(c);
     end
   end
 
