@@ -72,6 +72,7 @@
       "+test=rget",
       "+test=dma",
       "+test=core_reset",
+      "+test=dma_reset",
       "+test=apb",
       "+test=random +seed=1",
       "+test=random +seed=2",

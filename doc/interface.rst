@@ -495,40 +495,46 @@ later. An access in the first cycle in which a port is open is taken
 normally.
 
 The core reset clears: the input buffer, every pipeline position (no bundle
-held), the freeze control, ``seq_flag`` and ``seq_flag_valid``, the
-crossbar, the DMA engine, CTRL and the four counters. It does not clear the
-register files, the accumulators, the coefficient gather register or any
-SRAM; their contents are undefined after power-up and are kept through a
-core reset. A bundle accepted before E1
-may be lost. Software must treat the pipeline contents as lost.
+held), the freeze control, ``seq_flag`` and ``seq_flag_valid``, the crossbar,
+CTRL and the four counters, and the DMA port state as described below. It does
+not clear the register files, the accumulators, the coefficient gather
+register or any SRAM; their contents are undefined after power-up and are kept
+through a core reset. A bundle accepted before E1 may be lost. Software must
+treat the pipeline contents as lost.
 
-Every DMA request accepted before E1 gets its response. A write that was not
-performed, and a read whose data was lost, are answered with
-``dma_rsp_error`` high and ``dma_rsp_rdata`` zero. A request is performed
-whole or not at all, so a write answered with an error has changed nothing,
-and one answered without an error has been performed whole. These responses are
-delivered while the reset is held, as ``dma_rsp_ready`` allows. Once the
-core reset has been held for 16 cycles, the DMA port state is cleared, so a
-response that the master has not taken by then is dropped. At power-up, hold
-``rst_n`` low for at least 16 ``clk`` cycles and disregard the response
-channel until the ports open.
+Every DMA request accepted at E1 or earlier gets one response, in order,
+unless the port state is cleared first. A request is performed whole or not at
+all, so a write answered with an error has changed nothing, and one answered
+without an error has been performed whole. The beat in flight at E1 is
+completed and answered normally. Every other request that the block takes up
+while the reset is held is not performed, and is answered with
+``dma_rsp_error`` high and ``dma_rsp_rdata`` zero. After a reset that ends
+first, the requests still queued are performed normally. The responses are
+delivered as ``dma_rsp_ready`` allows, during the reset or after it. If R1
+comes at the 15th ``clk`` edge after E2 or later, the DMA port state is
+cleared at the 16th edge after E2, so a response that the master has not taken
+by then is dropped, and so is a request not yet answered, which is then never
+performed. At power-up, hold ``rst_n`` low for at least 16 ``clk`` cycles and
+disregard the response channel until the ports open.
+
+A write of coefficient half 1 takes the gather register as it stands when it
+is performed. If half 0 is answered with an error, write both halves again.
 
 APB reset
 ~~~~~~~~~
 
-``presetn`` is synchronized into ``pclk`` and resets the APB domain alone.
-The APB logic is reset at the third ``pclk`` edge after ``presetn`` falls.
-Drive the setup phase of the first access no earlier than the cycle after the
-fourth ``pclk`` edge after ``presetn`` rises, so that the fifth edge or a
-later one samples it. The synchronizer releases the APB logic at the fourth
-edge, and the APB logic decodes only a setup phase, so an access whose setup
-phase is sampled earlier is never answered and ``pready`` stays low until the
-next APB reset. As for ``rst_n``, a change close to an edge can make both edges one
-later. The reset clears the APB state machine, SCRATCH, and the ``pclk``
-side of the crossing. An
-access in progress is abandoned. A core-domain write whose request has reached
-the core domain is performed; one that has not is lost. The core domain keeps
-running and the bundle and DMA ports are not affected.
+``presetn`` is synchronized into ``pclk`` and resets the APB domain alone. The
+APB logic is reset at the third ``pclk`` edge after ``presetn`` falls. Drive
+the setup phase of the first access no earlier than the cycle after the fourth
+``pclk`` edge after ``presetn`` rises, so that the fifth edge or a later one
+samples it. The synchronizer releases the APB logic at the fourth edge, and
+the APB logic decodes only a setup phase, so an access whose setup phase is
+sampled earlier is never answered and ``pready`` stays low until the next APB
+reset. As for ``rst_n``, a change close to an edge can make both edges one
+later. The reset clears the APB state machine, SCRATCH, and the ``pclk`` side
+of the crossing. An access in progress is abandoned. A core-domain write whose
+request has reached the core domain is performed; one that has not is lost.
+The core domain keeps running and the bundle and DMA ports are not affected.
 
 Partition ports
 ---------------

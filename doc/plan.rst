@@ -201,8 +201,8 @@ coefficient slot does the same internally). The step control then withholds
 the advance in the cycle after next, in which the SRAM is free. Each beat's
 response (read data, or zero for a write) enters the response buffer, which
 has room for every beat in flight, and leaves in order through
-``dma_rsp_valid``. The engine does not start a read that would not fit in the
-response buffer.
+``dma_rsp_valid``. The engine does not start a beat whose response would not
+fit in the response buffer.
 
 The worst-case wait of a half is 8 cycles before escalation and 2 more to the
 freeze cycle, so a half is performed at most 10 cycles after it reaches its
@@ -240,17 +240,28 @@ same signal. This gives the order in the interface document: ports close at
 E1, logic reset at E2, logic leaves reset at R1, ports open at R2.
 
 The DMA engine, its buffers and slots are not cleared by the core reset
-directly, so that a request is performed whole or not at all. From E1 the
-engine starts no beat. The beat in flight at E1 completes while the reset is
-held and is answered normally: after E2 the core uses no SRAM, so its halves,
-or its coefficient access, are performed within two cycles, and its response
-enters the response buffer by the third edge after E2. Each request behind
-it, never started, is answered with an error response. A 16-bit shift
-register, filled with ones while the reset is held, clears the engine, both
-buffers and the coefficient slot once it is full, and each partition's DMA
-slots have a shift register of their own that clears them at the same edge.
-The clear also gives all of them a defined state after power-up, and comes
-long after the beat in flight has completed.
+directly, so that a request is performed whole or not at all. The engine
+starts no beat after E1 while the reset is held. The beat in flight at E1
+completes and is answered normally. After E2 the core uses no SRAM, so its
+halves, or its coefficient access, are performed by the first edge after E2,
+and its response enters the response buffer by the third. A request that
+reaches the head of the request buffer while the reset is held and no beat
+is in flight is answered with an error response and never started. After a
+reset that ends first, the requests still queued are performed normally.
+Each partition's DMA slots take the beat from its ``dma_in_*`` pulse and
+drive ``dma_out_*`` from their own registers, so no register on that path is
+reset by ``core_reset``.
+
+A 16-bit shift register takes the hub's reset register at every edge and
+clears the engine, both buffers and the coefficient slot at the edge after it
+is full, which is the 16th edge after E2 if R1 comes at the 15th edge after
+E2 or later. Each partition's slots have a shift register of their own, fed
+by the partition's ``core_reset`` register, which is set at the same edge as
+the hub's, so they clear at the same edge. The clear also gives all of them a
+defined state after power-up, and comes long after the beat in flight has
+completed. If R1 comes exactly at the 15th edge after E2, the clear acts at
+R2, before a request can be accepted, and the engine starts no beat in the
+cycle before it.
 
 The core reset state is carried into ``pclk`` by a two-flop synchronizer
 (STATUS bit 0). APB accesses to core-domain registers use a four-phase

@@ -531,8 +531,9 @@ package picrite_model_pkg;
       end
     endfunction
 
-    // A beat that the core reset may have left half done
-    function void dma_lost_write(logic [10:0] addr);
+    // A write whose response was dropped by the port clear may or may not
+    // have been performed
+    function void dma_dropped_write(logic [10:0] addr);
       if (!addr[10]) begin
         dmem_known[addr[9:8]][2*addr[7:0]] = 0;
         dmem_known[addr[9:8]][2*addr[7:0]+1] = 0;
@@ -568,7 +569,6 @@ package picrite_model_pkg;
       end
       foreach (regs_known[c, r]) regs_known[c][r] = 0;
       foreach (acc_known[c, h]) acc_known[c][h] = 0;
-      gather_known = 0;
       hist.delete();
       next_index = 0;
     endfunction

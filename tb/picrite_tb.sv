@@ -97,6 +97,7 @@ module picrite_tb;
   int unsigned seed;
   int unsigned rng;
   int max_cycles;
+  int mismatch_limit;
   int errors;
 
   picrite_model model;
@@ -116,7 +117,7 @@ module picrite_tb;
   function automatic void fail(string msg);
     errors++;
     $display("MISMATCH cycle %0d: %s", cyc, msg);
-    if (errors >= 25) begin
+    if (errors >= mismatch_limit) begin
       $display("too many mismatches, stopping");
       $display("BENCH FAIL");
       $finish;
@@ -169,6 +170,15 @@ module picrite_tb;
   bit rst_request;
   bit rst_on_dma_accept;
   bit rel_request;
+
+  // Core reset against the next DMA write: rst_n falls rst_write_offset
+  // cycles after the cycle that accepts the write. For a negative offset it
+  // falls in the cycle that would accept the write, which is then presented
+  // -rst_write_offset cycles later.
+  bit rst_on_write;
+  int rst_write_offset;
+  int rst_countdown;
+  int dma_held;
 
   // Bundle bookkeeping, by index since the last core reset
   int acc_cycle[int];
@@ -343,7 +353,7 @@ module picrite_tb;
       dma_error_responses++;
       if (!e.reset_hit) fail($sformatf("DMA error response to addr %03x outside a core reset", e.r.addr));
       if (o_rsp_rdata !== 64'd0) fail("DMA error response with nonzero data");
-      if (e.r.write) model.dma_lost_write(e.r.addr);
+      // A write answered with an error was not performed, so the model keeps the old data.
       return;
     end
     model.dma_access(e.r.write, e.r.addr, e.r.wdata, expect_data, known);
@@ -412,6 +422,7 @@ module picrite_tb;
           foreach (dout[i])
             if (dout[i].reset_hit && !dout[i].ready_low)
               fail($sformatf("DMA request %03x accepted before the core reset got no response", dout[i].r.addr));
+          foreach (dout[i]) if (dout[i].reset_hit && dout[i].r.write) model.dma_dropped_write(dout[i].r.addr);
           dout = dout.find(x) with (!x.reset_hit);
         end
         phase = PH_RUN;
@@ -474,7 +485,15 @@ module picrite_tb;
 
       // DMA request for this cycle
       esc_ok = dout.size() > 0;
-      if (dq.size() > 0) begin
+      if (dq.size() > 0 && dma_held > 0) begin
+        dma_held--;
+        drive_idle_dma();
+      end else if (dq.size() > 0 && rst_on_write && rst_write_offset < 0 && dq[0].write && o_ready) begin
+        rst_on_write = 0;
+        rst_request = 1;
+        dma_held = -rst_write_offset - 1;
+        drive_idle_dma();
+      end else if (dq.size() > 0) begin
         dma_req_valid = 1'b1;
         dma_req_write = dq[0].write;
         dma_req_addr = dq[0].addr;
@@ -490,10 +509,16 @@ module picrite_tb;
             rst_on_dma_accept = 0;
             rst_request = 1;
           end
+          if (rst_on_write && e.r.write) begin
+            rst_on_write = 0;
+            rst_countdown = rst_write_offset;
+          end
         end
       end else begin
         drive_idle_dma();
       end
+      if (rst_countdown == 0) rst_request = 1;
+      if (rst_countdown >= 0) rst_countdown--;
 
       // core reset edges, applied in the middle of the cycle
       if (rst_request) begin
@@ -1634,6 +1659,234 @@ module picrite_tb;
     check_memory();
   endtask
 
+  // dma_reset: DMA writes around a core reset
+
+  // rst_n falls from two cycles before to twenty cycles after the write under
+  // test is accepted. Holds above and below 16 cycles take the port clear in
+  // some points and not in others.
+  localparam int RESET_OFFSET_FIRST = -2;
+  localparam int RESET_OFFSET_LAST = 20;
+  localparam int RESET_HOLDS[4] = '{8, 20, 12, 26};
+
+  // Cluster rows and coefficient words: the stream's read, the reads ahead
+  // of the write and the swept beats
+  localparam int STREAM_ROW = 96;
+  localparam int AHEAD_ROW = 100;
+  localparam int SWEEP_ROW = 128;
+  localparam int STREAM_LENGTH = 200;
+
+  typedef struct {
+    int writes;
+    int with_error;
+    int after_fall;
+  } sweep_count_t;
+
+  sweep_count_t sweep_counts[2][3];
+  int sweep_points;
+  int sweep_failures;
+
+  function automatic string sweep_target(bit coef);
+    return coef ? "coefficient half-1 writes" : "cluster beats";
+  endfunction
+
+  // Traffic: none, a bundle on the write's SRAM in every cycle, and the same
+  // with RGET conflicts in other clusters
+  localparam int TRAFFIC_NONE = 0;
+  localparam int TRAFFIC_BANK = 1;
+  localparam int TRAFFIC_FREEZES = 2;
+
+  function automatic string sweep_condition(bit coef, int traffic);
+    string stream;
+    stream = coef ? "bundles reading the bank" : "bundles loading from bank 0";
+    case (traffic)
+      TRAFFIC_NONE: return "no bundles";
+      TRAFFIC_BANK: return stream;
+      default: return {stream, " with RGET conflicts"};
+    endcase
+  endfunction
+
+  // RGET conflicts in other clusters add freezes that DMA does not cause.
+  // After one, B0 can still hold a bundle when the ports close, so the core
+  // may use the SRAM while the reset takes hold; a stream without them runs
+  // dry at the close and leaves the SRAM free.
+  task automatic bank_stream(bit coef, int unit, bit freezes);
+    bundle_t b;
+    int other;
+    other = coef ? 0 : unit;
+    for (int i = 0; i < STREAM_LENGTH; i++) begin
+      b = nop_bundle();
+      if (coef) b.coef = coef_field(1, unit, STREAM_ROW);
+      else set_lsu(b, unit, lsu_slot(LSU_LD, 7, 63, 0, 2 * STREAM_ROW));
+      if (freezes && i % 3 == 0)
+        for (int j = 1; j <= 2; j++) set_lsu(b, (other + j) % 4, lsu_slot(LSU_RGET, 8, 0, 1, 0, (other + 3) % 4));
+      send(b);
+    end
+  endtask
+
+  // Each half of what was read back, against the old and the new data
+  function automatic string half_state(logic [63:0] seen, logic [63:0] old_half, logic [63:0] new_half);
+    if (seen === new_half) return "new";
+    if (seen === old_half) return "old";
+    return "neither";
+  endfunction
+
+  function automatic string halves_seen(bit coef, logic [127:0] seen, logic [127:0] old_word, logic [127:0] new_word);
+    if (coef)
+      return $sformatf("bits 63:0 %s, bits 127:64 %s", half_state(seen[63:0], old_word[63:0], new_word[63:0]),
+                       half_state(seen[127:64], old_word[127:64], new_word[127:64]));
+    return $sformatf("bits 31:0 %s, bits 63:32 %s", half_state(64'(seen[31:0]), 64'(old_word[31:0]), 64'(new_word[31:0])),
+                     half_state(64'(seen[63:32]), 64'(old_word[63:32]), 64'(new_word[63:32])));
+  endfunction
+
+  function automatic string word_text(bit coef, logic [127:0] word);
+    return coef ? $sformatf("%032x", word) : $sformatf("%016x", word[63:0]);
+  endfunction
+
+  // Read back a cluster beat, or both halves of a coefficient word
+  task automatic read_target(bit coef, int unit, int row, output logic [127:0] word, output bit error);
+    int first;
+    dma_wait();
+    first = dma_seen.size();
+    if (coef) begin
+      dma_read(coef_addr(unit, row, 0));
+      dma_read(coef_addr(unit, row, 1));
+    end else begin
+      dma_read(cluster_addr(unit, row));
+    end
+    dma_wait();
+    word = coef ? {dma_seen[first + 1].rdata, dma_seen[first].rdata} : {64'd0, dma_seen[first].rdata};
+    error = dma_seen[first].error || (coef && dma_seen[first + 1].error);
+  endtask
+
+  // One point: a fresh old value, the write under test with the reset
+  // placed against its acceptance, then the read-back after the ports open.
+  // A coefficient write takes bits 63:0 from the gather register, loaded
+  // beforehand and performed before the reset.
+  task automatic reset_point(bit coef, int traffic, int reads, int offset, int point);
+    int unit, row, hold, first, reset_at;
+    logic [10:0] addr;
+    logic [127:0] old_word, new_word, expect_word, seen;
+    bit error, found;
+    dma_seen_t w;
+    string where, answer;
+
+    unit = coef ? point % 2 : point % 4;
+    row = SWEEP_ROW + point % 128;
+    hold = RESET_HOLDS[(offset - RESET_OFFSET_FIRST + reads) % 4];
+    addr = coef ? coef_addr(unit, row, 1) : cluster_addr(unit, row);
+    where = coef ? $sformatf("coefficient bank %0d word %0d", unit, row) : $sformatf("C%0d beat %0d", unit, row);
+
+    // fresh old value
+    old_word = {rand32(), rand32(), rand32(), rand32()};
+    if (coef) begin
+      new_word = old_word ^ {rand32(), rand32() | 32'h1, rand32(), rand32() | 32'h1};
+      dma_write(coef_addr(unit, row, 0), old_word[63:0]);
+      dma_write(coef_addr(unit, row, 1), old_word[127:64]);
+    end else begin
+      old_word[127:64] = '0;
+      new_word = old_word ^ {64'd0, rand32() | 32'h1, rand32() | 32'h1};
+      dma_write(addr, old_word[63:0]);
+    end
+    read_target(coef, unit, row, seen, error);
+    if (error || seen !== old_word)
+      fail($sformatf("dma_reset: %s read %s error %0d after a write of %s without reset", where,
+                     word_text(coef, seen), error, word_text(coef, old_word)));
+    if (coef) begin
+      dma_write(coef_addr(unit, row, 0), new_word[63:0]);
+      dma_wait();
+    end
+
+    // core busy on the write's SRAM
+    if (traffic != TRAFFIC_NONE) begin
+      bank_stream(coef, unit, traffic == TRAFFIC_FREEZES);
+      cycles(6);
+    end
+
+    // reads ahead, the write and the reset
+    first = dma_seen.size();
+    rst_write_offset = offset;
+    rst_on_write = 1;
+    for (int i = 0; i < reads; i++)
+      dma_read(coef ? coef_addr(unit, AHEAD_ROW + i, i % 2) : cluster_addr(unit, AHEAD_ROW + i));
+    dma_write(addr, coef ? new_word[127:64] : new_word[63:0]);
+    while (phase != PH_RESET) @(negedge clk);
+    reset_at = rst_cycle;
+    if (traffic != TRAFFIC_NONE && bq.size() == 0)
+      fail($sformatf("dma_reset: bundle stream ended before the core reset (%s)", where));
+    bq.delete();
+    while (cyc < reset_at + hold) @(negedge clk);
+    rel_request = 1;
+    while (phase != PH_RUN) @(negedge clk);
+    dma_wait();
+
+    // the write's response
+    found = 0;
+    for (int i = first; i < dma_seen.size() && !found; i++)
+      if (dma_seen[i].write && dma_seen[i].addr === addr) begin
+        w = dma_seen[i];
+        found = 1;
+      end
+    if (!found) begin
+      fail($sformatf("dma_reset: no response to the write of %s", where));
+      return;
+    end
+
+    // whole old or whole new data
+    read_target(coef, unit, row, seen, error);
+    expect_word = w.error ? old_word : new_word;
+    sweep_points++;
+    sweep_counts[coef][traffic].writes++;
+    if (w.error) sweep_counts[coef][traffic].with_error++;
+    if (w.rsp_cycle > reset_at) sweep_counts[coef][traffic].after_fall++;
+    if (error || seen !== expect_word) begin
+      sweep_failures++;
+      answer = w.error ? "with an error" : "without an error";
+      fail({$sformatf("dma_reset: %s, rst_n %0d cycles after the write was accepted, %0d reads ahead, %s, held %0d cycles: ",
+                      where, reset_at - w.acc_cycle, reads, sweep_condition(coef, traffic), hold),
+            $sformatf("write answered %s, read back %s error %0d (%s), old %s, new %s", answer, word_text(coef, seen),
+                      error, halves_seen(coef, seen, old_word, new_word), word_text(coef, old_word),
+                      word_text(coef, new_word))});
+    end
+  endtask
+
+  task automatic reset_sweep(bit coef);
+    int point;
+    point = 0;
+    for (int traffic = TRAFFIC_NONE; traffic <= TRAFFIC_FREEZES; traffic++)
+      for (int reads = 0; reads <= 3; reads++) begin
+        note($sformatf("dma_reset: %s, %s, %0d reads ahead", sweep_target(coef), sweep_condition(coef, traffic),
+                       reads));
+        for (int offset = RESET_OFFSET_FIRST; offset <= RESET_OFFSET_LAST; offset++)
+          reset_point(coef, traffic, reads, offset, point++);
+      end
+  endtask
+
+  task automatic test_dma_reset();
+    standard_init();
+    for (int c = 0; c < 4; c++)
+      for (int row = AHEAD_ROW; row < AHEAD_ROW + 3; row++) dma_write(cluster_addr(c, row), {rand32(), rand32()});
+    for (int k = 0; k < 2; k++)
+      for (int row = AHEAD_ROW; row < AHEAD_ROW + 3; row++) begin
+        dma_write(coef_addr(k, row, 0), {rand32(), rand32()});
+        dma_write(coef_addr(k, row, 1), {rand32(), rand32()});
+      end
+    dma_wait();
+    sweep_points = 0;
+    sweep_failures = 0;
+    foreach (sweep_counts[coef, traffic]) sweep_counts[coef][traffic] = '{writes: 0, with_error: 0, after_fall: 0};
+    reset_sweep(0);
+    reset_sweep(1);
+    foreach (sweep_counts[coef, traffic])
+      note($sformatf("dma_reset: %s, %s: %0d writes, %0d answered with an error, %0d without, %0d answered after rst_n fell",
+                     sweep_target(coef), sweep_condition(coef, traffic), sweep_counts[coef][traffic].writes,
+                     sweep_counts[coef][traffic].with_error,
+                     sweep_counts[coef][traffic].writes - sweep_counts[coef][traffic].with_error,
+                     sweep_counts[coef][traffic].after_fall));
+    note($sformatf("dma_reset: %0d of %0d points failed", sweep_failures, sweep_points));
+    init_registers();
+    flush();
+  endtask
+
   // apb: registers, counters, the core reset seen from APB, presetn alone
 
   // Bundles with conflicts and no DMA, so every count is exact
@@ -2549,9 +2802,10 @@ module picrite_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("mismatch_limit=%d", mismatch_limit)) mismatch_limit = 25;
     rng = 32'h9E37_79B9 ^ (seed * 32'h0100_0193);
     if (rng == 0) rng = 1;
-    max_cycles = 30000;
+    max_cycles = (test_name == "dma_reset") ? 80000 : 30000;
     apb_limit = 6;
     cyc = 0;
     phase = PH_POWERUP;
@@ -2560,6 +2814,10 @@ module picrite_tb;
     rst_request = 0;
     rst_on_dma_accept = 0;
     rel_request = 0;
+    rst_on_write = 0;
+    rst_write_offset = 0;
+    rst_countdown = -1;
+    dma_held = 0;
     errors = 0;
     flag_bits_checked = 0;
     flag_bits_unknown = 0;
@@ -2584,7 +2842,7 @@ module picrite_tb;
     $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
     if (model_selfcheck() != 0) fail("reference model self-check");
     power_up();
-    if (test_name != "apb" && test_name != "core_reset") start_run_counters();
+    if (test_name != "apb" && test_name != "core_reset" && test_name != "dma_reset") start_run_counters();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -2593,6 +2851,7 @@ module picrite_tb;
       "rget": test_rget();
       "dma": test_dma();
       "core_reset": test_core_reset();
+      "dma_reset": test_dma_reset();
       "apb": test_apb();
       "random": test_random();
       "review": test_review();
