@@ -6,7 +6,9 @@ requirements and the plan, and who worked concrete cases through it. Each row
 below is one failing case, the fix now in the plan and the interface
 document, and the run that covers it. Rows R12 to R17 come from a second
 review of the plan, made after the RTL was written. Each of its cases was
-turned into a directed test or check and run on the design. The runs are the
+turned into a directed test or check and run on the design. Rows R18 to
+R22 come from a review of the core reset's DMA handling, made after it was
+changed so that each request is performed whole or not at all. The runs are the
 testbench runs of ``tb/picrite_tb.sv`` (named by their plusargs) and the flow
 and sign-off runs recorded in ``runs/``.
 
@@ -233,3 +235,58 @@ and sign-off runs recorded in ``runs/``.
      - ``scripts/rules_check.tcl`` at the top: a small top with one
        partition shifted by one M5 and one M6 track fails with 180
        misaligned tracks (``tests/cases/rules_bad.sh``).
+   * - R18
+     - ``rst_n`` is low across one edge while a beat is in flight and two
+       requests are queued. R1 comes before the beat's response, and the
+       plan said neither when the engine starts again nor what becomes of
+       the queued requests, so a coefficient half 0 could be answered with
+       an error and its half 1 then written with the old gather register.
+     - serious
+     - The plan and the interface state that the engine starts no beat
+       while the reset is held, that requests still queued after a reset
+       that ends first are performed normally, that responses may come after
+       the reset, and that a pair whose half 0 got an error is written again.
+     - ``+test=dma_reset``: resets held 8 to 26 cycles round the acceptance
+       of cluster and coefficient half-1 writes. Holds of 1 to 3 cycles are
+       not yet in the sweep.
+   * - R19
+     - The plan exempted only the engine and the slots from the core reset.
+       Read literally, the partition's ``dma_in_*`` and ``dma_out_*``
+       registers are reset from E2 to R1, so a beat in flight at E1 is lost
+       and its request gets no response.
+     - serious
+     - None needed in the RTL: the slots are the registers that take
+       ``dma_in_*`` and drive ``dma_out_*``, and only the port clear resets
+       them. The plan now says so.
+     - ``+test=dma_reset``: 404 of 552 writes in flight or queued at the
+       reset are answered without an error and read back whole.
+   * - R20
+     - The request buffer is full and its head starts at E1. If the ready
+       register counted that start, a request accepted at E1 would find no
+       entry.
+     - no fault
+     - None needed: the ready register counts pops, not starts, so a request
+       accepted at E1 always has an entry. The interface now says that a
+       request accepted at E1 or earlier is answered.
+     - ``+test=dma_reset``: offsets from 2 cycles before the acceptance;
+       ``+test=core_reset`` asserts ``rst_n`` in the cycle that accepts a
+       request.
+   * - R21
+     - The plan gave no edge for the port clear. With R1 exactly 15 edges
+       after E2 the clear acts at R2, and the engine could start a queued
+       request in the cycle before it, which the clear would then drop after
+       the beat had gone to a cluster.
+     - minor
+     - The engine starts no beat in a cycle in which the clear is due, and
+       the plan and the interface give the clear's edge and what it drops.
+     - Not yet covered: the sweep keeps ``dma_rsp_ready`` high, so no
+       request waits for the clear.
+   * - R22
+     - The interface listed the DMA engine among what the core reset clears,
+       spoke of a read whose data was lost, and gave no rule for a
+       coefficient pair split by the reset.
+     - minor
+     - The interface's Core reset section now follows the new mechanism.
+     - Document change; the pair rule rests on ``+test=dma_reset``'s
+       coefficient points, which check the gather register kept through
+       the reset.
