@@ -112,8 +112,10 @@ module picrite_dma
   end
 
   // Ready when an entry is free after this cycle, closed with the core reset
+  // The port clear can act at R2, the edge that opens the port, and empties
+  // the buffer there, so it counts as a free entry.
   always_ff @(posedge clk) begin
-    dma_req_ready <= ~close & ~request_valid1_next;
+    dma_req_ready <= ~close & (clear | ~request_valid1_next);
   end
 
   picrite_clock_gate request0_gate (

@@ -146,8 +146,11 @@ module picrite_tb;
   typedef struct {
     dma_req_t r;
     int acc_cycle;
+    int due_cycle;
     bit ready_low;
     bit reset_hit;
+    bit shown;
+    bit shown_error;
   } dma_out_t;
 
   typedef enum int { PH_POWERUP, PH_RUN, PH_RESET } phase_e;
@@ -163,13 +166,42 @@ module picrite_tb;
   localparam int CLEARED_FROM = 4;
   localparam int OPEN_FROM = 6;
 
+  // DMA port clear. R1 comes four cycles after the one in which rst_n rises
+  // and E2 three after the fall, so a hold of 14 cycles puts R1 at the 15th
+  // edge after E2. The clear then acts at the 16th edge after E2, in cycle
+  // 19 from the fall, and shows from cycle 20.
+  localparam int PORT_CLEAR_HOLD = 14;
+  localparam int PORT_CLEAR_EDGE = 19;
+  localparam int PORT_CLEARED_FROM = 20;
+
   int cyc;
   phase_e phase;
   int rst_cycle;
+  int rel_cycle;
   int open_cycle;
   bit rst_request;
   bit rst_on_dma_accept;
   bit rel_request;
+
+  // Release rst_hold cycles after the fall
+  int rst_hold;
+  int rel_at;
+
+  // Port clear of the last core reset
+  bit port_cleared;
+  dma_out_t dma_dropped[$];
+
+  // One cycle of the core reset, counted from the fall, in which
+  // dma_rsp_ready is high whatever rsp_ready_mode says
+  int rsp_ready_at;
+
+  // Response waiting at the port
+  bit rsp_waiting;
+  bit rsp_waiting_error;
+  logic [63:0] rsp_waiting_rdata;
+
+  // Acceptance in the first open cycle
+  bit accepted_at_open;
 
   // Core reset against the next DMA write: rst_n falls rst_write_offset
   // cycles after the cycle that accepts the write. For a negative offset it
@@ -230,6 +262,8 @@ module picrite_tb;
   int cnt_stalls;
   int cnt_beats;
   int resp_count;
+
+  // dma_rsp_ready: 0 high, 1 low, 2 random, 3 low until the ports next open
   int rsp_ready_mode;
 
   typedef struct {
@@ -367,9 +401,28 @@ module picrite_tb;
       if (known[1] && o_rsp_rdata[63:32] !== expect_data[63:32])
         fail($sformatf("DMA read %03x bits 63:32 %08x, expected %08x", e.r.addr, o_rsp_rdata[63:32], expect_data[63:32]));
     end
-    if (!e.ready_low && !e.reset_hit && cyc - e.acc_cycle > 64)
-      fail($sformatf("DMA response %0d cycles after acceptance", cyc - e.acc_cycle));
+    if (!e.ready_low && e.reset_hit && phase == PH_RUN && cyc - e.due_cycle > 64)
+      fail($sformatf("DMA response to %03x %0d cycles after the ports opened", e.r.addr, cyc - e.due_cycle));
+    if (!e.ready_low && !e.reset_hit && cyc - e.due_cycle > 64)
+      fail($sformatf("DMA response to %03x %0d cycles after acceptance", e.r.addr, cyc - e.due_cycle));
   endtask
+
+  // The port clear drops every request and response still in the block. A
+  // write whose response showed at the port is known from its error flag;
+  // the model forgets the data of any other.
+  function automatic void port_clear();
+    logic [63:0] rdata;
+    bit [1:0] known;
+    port_cleared = 1;
+    foreach (dout[i]) begin
+      if (dout[i].r.write && !dout[i].shown) model.dma_dropped_write(dout[i].r.addr);
+      if (dout[i].r.write && dout[i].shown && !dout[i].shown_error)
+        model.dma_access(1, dout[i].r.addr, dout[i].r.wdata, rdata, known);
+      dma_dropped.push_back(dout[i]);
+    end
+    note($sformatf("port clear, %0d DMA requests dropped", dout.size()));
+    dout.delete();
+  endfunction
 
   initial begin
     bit o_stall, o_fv, o_ready, o_rsp_valid, o_rsp_error;
@@ -379,7 +432,9 @@ module picrite_tb;
     picrite_timing::entry_t entry;
     bundle_item_t item;
     dma_out_t e;
+    bit stray_rsp;
 
+    stray_rsp = 0;
     @(negedge clk);
     forever begin
       @(negedge clk);
@@ -399,6 +454,10 @@ module picrite_tb;
       o_rsp_rdata = dma_rsp_rdata;
       o_rsp_error = dma_rsp_error;
 
+      // port clear, after rst_n has been held long enough
+      if (phase == PH_RESET && cyc == rst_cycle + PORT_CLEARED_FROM && rel_cycle - rst_cycle >= PORT_CLEAR_HOLD)
+        port_clear();
+
       // ports closed while the core reset is in force
       if (phase != PH_RUN && cyc < open_cycle) begin
         if (cyc >= rst_cycle + CLOSED_FROM && rst_cycle >= 0) begin
@@ -417,14 +476,14 @@ module picrite_tb;
       end
       if (phase != PH_RUN && cyc == open_cycle) begin
         if (o_stall !== 1'b0) fail("seq_stall still high in the first cycle after the ports open");
-        if (o_ready !== 1'b1) fail("dma_req_ready still low in the first cycle after the ports open");
-        if (phase == PH_RESET) begin
-          foreach (dout[i])
-            if (dout[i].reset_hit && !dout[i].ready_low)
-              fail($sformatf("DMA request %03x accepted before the core reset got no response", dout[i].r.addr));
-          foreach (dout[i]) if (dout[i].reset_hit && dout[i].r.write) model.dma_dropped_write(dout[i].r.addr);
-          dout = dout.find(x) with (!x.reset_hit);
-        end
+        // Requests kept through a short reset may still fill the request buffer.
+        if (o_ready !== 1'b1 && (phase != PH_RESET || port_cleared || dout.size() == 0))
+          fail("dma_req_ready still low in the first cycle after the ports open");
+        // Requests kept through a short reset are performed from here on, like
+        // one accepted now, so the 64-cycle bound runs from this cycle.
+        if (phase == PH_RESET) foreach (dout[i]) dout[i].due_cycle = cyc;
+        if (rsp_ready_mode == 3) rsp_ready_mode = 0;
+        accepted_at_open = 0;
         phase = PH_RUN;
         restart_core_checks();
         last_flag = o_flag;
@@ -441,16 +500,40 @@ module picrite_tb;
       // response channel, ignored until the ports first open
       case (rsp_ready_mode)
         0: dma_rsp_ready = 1'b1;
-        1: dma_rsp_ready = 1'b0;
+        1, 3: dma_rsp_ready = 1'b0;
         default: dma_rsp_ready = (rand32() % 4) != 0;
       endcase
+      if (phase == PH_RESET && rsp_ready_at >= 0 && cyc == rst_cycle + rsp_ready_at) dma_rsp_ready = 1'b1;
       if (!dma_rsp_ready) foreach (dout[i]) dout[i].ready_low = 1;
       if (open_cycle <= cyc || phase == PH_RESET) begin
-        if (o_rsp_valid === 1'b1 && dma_rsp_ready) check_response(o_rsp_error, o_rsp_rdata);
-        if (dout.size() > 0 && !dout[0].ready_low && !dout[0].reset_hit && cyc - dout[0].acc_cycle > 64) begin
-          fail($sformatf("DMA request %03x not answered within 64 cycles", dout[0].r.addr));
+        // a response left waiting holds until taken or cleared
+        if (rsp_waiting && !(port_cleared && cyc == rst_cycle + PORT_CLEARED_FROM) &&
+            (o_rsp_valid !== 1'b1 || o_rsp_error !== rsp_waiting_error || o_rsp_rdata !== rsp_waiting_rdata))
+          fail($sformatf("DMA response changed before it was taken: valid %0d error %0d data %016x, was error %0d data %016x",
+                         o_rsp_valid, o_rsp_error, o_rsp_rdata, rsp_waiting_error, rsp_waiting_rdata));
+        if (o_rsp_valid === 1'b1 && dout.size() == 0) begin
+          if (!stray_rsp) fail($sformatf("DMA response (error %0d, data %016x) with no request outstanding", o_rsp_error, o_rsp_rdata));
+          stray_rsp = 1;
+        end else if (o_rsp_valid === 1'b1) begin
+          stray_rsp = 0;
+          dout[0].shown = 1;
+          dout[0].shown_error = o_rsp_error;
+          if (dma_rsp_ready) check_response(o_rsp_error, o_rsp_rdata);
+        end else begin
+          stray_rsp = 0;
+        end
+        rsp_waiting = o_rsp_valid === 1'b1 && !dma_rsp_ready;
+        rsp_waiting_error = o_rsp_error;
+        rsp_waiting_rdata = o_rsp_rdata;
+        if (dout.size() > 0 && !dout[0].ready_low && (!dout[0].reset_hit || phase == PH_RUN) &&
+            cyc - dout[0].due_cycle > 64) begin
+          if (dout[0].reset_hit) fail($sformatf("DMA request %03x not answered within 64 cycles of the ports opening", dout[0].r.addr));
+          else fail($sformatf("DMA request %03x not answered within 64 cycles", dout[0].r.addr));
           dout[0].ready_low = 1;
         end
+      end else begin
+        rsp_waiting = 0;
+        stray_rsp = 0;
       end
 
       // bundle for this cycle
@@ -501,9 +584,13 @@ module picrite_tb;
         if (o_ready) begin
           e.r = dq.pop_front();
           e.acc_cycle = cyc;
+          e.due_cycle = cyc;
           e.ready_low = !dma_rsp_ready;
           e.reset_hit = (phase == PH_RESET);
+          e.shown = 0;
+          e.shown_error = 0;
           dout.push_back(e);
+          if (cyc == open_cycle) accepted_at_open = 1;
           esc_ok = 1;
           if (rst_on_dma_accept) begin
             rst_on_dma_accept = 0;
@@ -525,8 +612,13 @@ module picrite_tb;
         rst_request = 0;
         rst_n = 1'b0;
         rst_cycle = cyc;
+        rel_cycle = 1 << 30;
         open_cycle = 1 << 30;
         phase = PH_RESET;
+        port_cleared = 0;
+        dma_dropped.delete();
+        if (rst_hold > 0) rel_at = cyc + rst_hold;
+        rst_hold = 0;
         foreach (dout[i]) dout[i].reset_hit = 1;
         begin
           string at_fall;
@@ -536,11 +628,14 @@ module picrite_tb;
           note($sformatf("rst_n asserted, %0d DMA requests outstanding%s", dout.size(), at_fall));
         end
       end
-      if (rel_request) begin
+      if (rel_request || cyc == rel_at) begin
         rel_request = 0;
+        rel_at = -1;
         rst_n = 1'b1;
+        rel_cycle = cyc;
         open_cycle = cyc + OPEN_FROM;
-        note("rst_n released");
+        if (phase == PH_RESET) note($sformatf("rst_n released after %0d cycles", cyc - rst_cycle));
+        else note("rst_n released");
       end
 
       p_stall = o_stall;
@@ -1662,14 +1757,17 @@ module picrite_tb;
   // dma_reset: DMA writes around a core reset
 
   // rst_n falls from two cycles before to twenty cycles after the write under
-  // test is accepted. Holds above and below 16 cycles take the port clear in
-  // some points and not in others.
+  // test is accepted. Holds of 9 and 13 cycles end the reset before the port
+  // clear and holds of 21 and 27 take it. Holds of 1 to 3 cycles end it while
+  // the beat in flight and the requests behind it may still be unanswered.
   localparam int RESET_OFFSET_FIRST = -2;
   localparam int RESET_OFFSET_LAST = 20;
-  localparam int RESET_HOLDS[4] = '{8, 20, 12, 26};
+  localparam int RESET_HOLDS[4] = '{9, 21, 13, 27};
+  localparam int SHORT_HOLDS[3] = '{1, 2, 3};
 
-  // Cluster rows and coefficient words: the stream's read, the reads ahead
-  // of the write and the swept beats
+  // Cluster rows and coefficient words: the port clear points' writes, the
+  // stream's read, the reads ahead of the write and the swept beats
+  localparam int CLEAR_ROW = 64;
   localparam int STREAM_ROW = 96;
   localparam int AHEAD_ROW = 100;
   localparam int SWEEP_ROW = 128;
@@ -1679,14 +1777,20 @@ module picrite_tb;
     int writes;
     int with_error;
     int after_fall;
+    int after_open;
+    int dropped;
   } sweep_count_t;
 
-  sweep_count_t sweep_counts[2][3];
-  int sweep_points;
-  int sweep_failures;
+  sweep_count_t sweep_counts[2][2][3];
+  int sweep_points[2];
+  int sweep_failures[2];
 
   function automatic string sweep_target(bit coef);
     return coef ? "coefficient half-1 writes" : "cluster beats";
+  endfunction
+
+  function automatic string sweep_holds(bit short_hold);
+    return short_hold ? "rst_n held 1 to 3 cycles" : "rst_n held 9 to 27 cycles";
   endfunction
 
   // Traffic: none, a bundle on the write's SRAM in every cycle, and the same
@@ -1758,21 +1862,137 @@ module picrite_tb;
     error = dma_seen[first].error || (coef && dma_seen[first + 1].error);
   endtask
 
+  // Fresh old value, read back
+  task automatic fresh_target(bit coef, int unit, int row, logic [127:0] old_word, string where);
+    logic [127:0] seen;
+    bit error;
+    if (coef) begin
+      dma_write(coef_addr(unit, row, 0), old_word[63:0]);
+      dma_write(coef_addr(unit, row, 1), old_word[127:64]);
+    end else begin
+      dma_write(cluster_addr(unit, row), old_word[63:0]);
+    end
+    read_target(coef, unit, row, seen, error);
+    if (error || seen !== old_word)
+      fail($sformatf("dma_reset: %s read %s error %0d after a write of %s without reset", where,
+                     word_text(coef, seen), error, word_text(coef, old_word)));
+  endtask
+
+  // Room in the response buffer: the requests accepted while dma_rsp_ready
+  // stays low, less the two of the request buffer
+  int response_room;
+
+  task automatic measure_response_room();
+    int held;
+    rsp_ready_mode = 1;
+    for (int i = 0; i < 6; i++) dma_read(cluster_addr(i % 4, AHEAD_ROW + i % 3));
+    cycles(80);
+    held = dout.size();
+    response_room = held - 2;
+    note($sformatf("dma_reset: %0d requests accepted with dma_rsp_ready low, so room for %0d responses",
+                   held, response_room));
+    if (dq.size() == 0) fail("dma_reset: every request accepted with dma_rsp_ready low");
+    if (response_room < 1) fail("dma_reset: no room for a response with dma_rsp_ready low");
+    rsp_ready_mode = 0;
+    dma_wait();
+  endtask
+
+  // What the target of a write may hold after the reset. A response seen at
+  // the port, taken or not, tells by its error flag. A write dropped by the
+  // port clear with no response seen was performed only if it had started
+  // by E1. The block then held at most response_room responses beyond those
+  // taken, counting a beat in flight, so a write further back, or accepted
+  // at E1 itself, had not started and must have left the old data.
+  typedef enum int { HOLDS_NEW, HOLDS_OLD, HOLDS_EITHER, HOLDS_UNKNOWN } holds_e;
+
+  typedef struct {
+    holds_e holds;
+    string how;
+    int acc_cycle;
+    int rsp_cycle;
+    bit error;
+    bit dropped;
+    bit unstarted;
+  } write_fate_t;
+
+  function automatic write_fate_t write_fate(logic [10:0] addr, int first, int reset_at);
+    write_fate_t f;
+    int ahead, taken_by_e1;
+    f = '{holds: HOLDS_UNKNOWN, how: "not answered and not dropped", acc_cycle: -1, rsp_cycle: -1, error: 0, dropped: 0,
+          unstarted: 0};
+    for (int i = first; i < dma_seen.size(); i++)
+      if (dma_seen[i].write && dma_seen[i].addr === addr) begin
+        f.holds = dma_seen[i].error ? HOLDS_OLD : HOLDS_NEW;
+        f.how = dma_seen[i].error ? "answered with an error" : "answered without an error";
+        f.acc_cycle = dma_seen[i].acc_cycle;
+        f.rsp_cycle = dma_seen[i].rsp_cycle;
+        f.error = dma_seen[i].error;
+        return f;
+      end
+    foreach (dma_dropped[i])
+      if (dma_dropped[i].r.write && dma_dropped[i].r.addr === addr) begin
+        f.dropped = 1;
+        f.acc_cycle = dma_dropped[i].acc_cycle;
+        if (dma_dropped[i].shown) begin
+          f.holds = dma_dropped[i].shown_error ? HOLDS_OLD : HOLDS_NEW;
+          f.how = dma_dropped[i].shown_error ? "dropped by the port clear after a response with an error"
+                                             : "dropped by the port clear after a response without an error";
+          return f;
+        end
+        ahead = 0;
+        taken_by_e1 = 0;
+        for (int j = first; j < dma_seen.size(); j++) begin
+          if (dma_seen[j].acc_cycle < f.acc_cycle) ahead++;
+          if (dma_seen[j].rsp_cycle < reset_at + CLOSED_FROM) taken_by_e1++;
+        end
+        foreach (dma_dropped[j]) if (dma_dropped[j].acc_cycle < f.acc_cycle) ahead++;
+        if (ahead >= taken_by_e1 + response_room || f.acc_cycle >= reset_at + CLOSED_FROM - 1) begin
+          f.holds = HOLDS_OLD;
+          f.how = "dropped by the port clear before it started";
+          f.unstarted = 1;
+        end else begin
+          f.holds = HOLDS_EITHER;
+          f.how = "dropped by the port clear with no response seen";
+        end
+        return f;
+      end
+    return f;
+  endfunction
+
+  // Read back a write's target and hold it to the write's fate
+  task automatic check_target(bit coef, int unit, int row, write_fate_t f, logic [127:0] old_word,
+                              logic [127:0] new_word, string setting, output bit failed, output bit read_new);
+    logic [127:0] seen;
+    bit error, whole;
+    read_target(coef, unit, row, seen, error);
+    read_new = seen === new_word;
+    case (f.holds)
+      HOLDS_NEW: whole = seen === new_word;
+      HOLDS_OLD: whole = seen === old_word;
+      default: whole = seen === new_word || seen === old_word;
+    endcase
+    failed = error || !whole;
+    if (failed)
+      fail({$sformatf("dma_reset: %s: write %s, ", setting, f.how),
+            $sformatf("read back %s error %0d (%s), old %s, new %s", word_text(coef, seen), error,
+                      halves_seen(coef, seen, old_word, new_word), word_text(coef, old_word),
+                      word_text(coef, new_word))});
+  endtask
+
   // One point: a fresh old value, the write under test with the reset
   // placed against its acceptance, then the read-back after the ports open.
   // A coefficient write takes bits 63:0 from the gather register, loaded
   // beforehand and performed before the reset.
-  task automatic reset_point(bit coef, int traffic, int reads, int offset, int point);
-    int unit, row, hold, first, reset_at;
+  task automatic reset_point(bit coef, int traffic, int reads, int offset, int hold, int point, bit short_hold);
+    int unit, row, first, reset_at;
     logic [10:0] addr;
-    logic [127:0] old_word, new_word, expect_word, seen;
-    bit error, found;
-    dma_seen_t w;
-    string where, answer;
+    logic [127:0] old_word, new_word;
+    bit failed, read_new;
+    write_fate_t f;
+    string where;
 
     unit = coef ? point % 2 : point % 4;
     row = SWEEP_ROW + point % 128;
-    hold = RESET_HOLDS[(offset - RESET_OFFSET_FIRST + reads) % 4];
     addr = coef ? coef_addr(unit, row, 1) : cluster_addr(unit, row);
     where = coef ? $sformatf("coefficient bank %0d word %0d", unit, row) : $sformatf("C%0d beat %0d", unit, row);
 
@@ -1780,17 +2000,11 @@ module picrite_tb;
     old_word = {rand32(), rand32(), rand32(), rand32()};
     if (coef) begin
       new_word = old_word ^ {rand32(), rand32() | 32'h1, rand32(), rand32() | 32'h1};
-      dma_write(coef_addr(unit, row, 0), old_word[63:0]);
-      dma_write(coef_addr(unit, row, 1), old_word[127:64]);
     end else begin
       old_word[127:64] = '0;
       new_word = old_word ^ {64'd0, rand32() | 32'h1, rand32() | 32'h1};
-      dma_write(addr, old_word[63:0]);
     end
-    read_target(coef, unit, row, seen, error);
-    if (error || seen !== old_word)
-      fail($sformatf("dma_reset: %s read %s error %0d after a write of %s without reset", where,
-                     word_text(coef, seen), error, word_text(coef, old_word)));
+    fresh_target(coef, unit, row, old_word, where);
     if (coef) begin
       dma_write(coef_addr(unit, row, 0), new_word[63:0]);
       dma_wait();
@@ -1806,6 +2020,7 @@ module picrite_tb;
     first = dma_seen.size();
     rst_write_offset = offset;
     rst_on_write = 1;
+    rst_hold = hold;
     for (int i = 0; i < reads; i++)
       dma_read(coef ? coef_addr(unit, AHEAD_ROW + i, i % 2) : cluster_addr(unit, AHEAD_ROW + i));
     dma_write(addr, coef ? new_word[127:64] : new_word[63:0]);
@@ -1814,51 +2029,179 @@ module picrite_tb;
     if (traffic != TRAFFIC_NONE && bq.size() == 0)
       fail($sformatf("dma_reset: bundle stream ended before the core reset (%s)", where));
     bq.delete();
-    while (cyc < reset_at + hold) @(negedge clk);
-    rel_request = 1;
     while (phase != PH_RUN) @(negedge clk);
     dma_wait();
 
     // the write's response
-    found = 0;
-    for (int i = first; i < dma_seen.size() && !found; i++)
-      if (dma_seen[i].write && dma_seen[i].addr === addr) begin
-        w = dma_seen[i];
-        found = 1;
-      end
-    if (!found) begin
-      fail($sformatf("dma_reset: no response to the write of %s", where));
+    f = write_fate(addr, first, reset_at);
+    if (f.holds == HOLDS_UNKNOWN) begin
+      fail($sformatf("dma_reset: no response to the write of %s, held %0d cycles", where, hold));
       return;
     end
 
     // whole old or whole new data
-    read_target(coef, unit, row, seen, error);
-    expect_word = w.error ? old_word : new_word;
-    sweep_points++;
-    sweep_counts[coef][traffic].writes++;
-    if (w.error) sweep_counts[coef][traffic].with_error++;
-    if (w.rsp_cycle > reset_at) sweep_counts[coef][traffic].after_fall++;
-    if (error || seen !== expect_word) begin
-      sweep_failures++;
-      answer = w.error ? "with an error" : "without an error";
-      fail({$sformatf("dma_reset: %s, rst_n %0d cycles after the write was accepted, %0d reads ahead, %s, held %0d cycles: ",
-                      where, reset_at - w.acc_cycle, reads, sweep_condition(coef, traffic), hold),
-            $sformatf("write answered %s, read back %s error %0d (%s), old %s, new %s", answer, word_text(coef, seen),
-                      error, halves_seen(coef, seen, old_word, new_word), word_text(coef, old_word),
-                      word_text(coef, new_word))});
-    end
+    sweep_points[short_hold]++;
+    sweep_counts[short_hold][coef][traffic].writes++;
+    if (f.error) sweep_counts[short_hold][coef][traffic].with_error++;
+    if (f.dropped) sweep_counts[short_hold][coef][traffic].dropped++;
+    if (f.rsp_cycle > reset_at) sweep_counts[short_hold][coef][traffic].after_fall++;
+    if (f.rsp_cycle >= open_cycle) sweep_counts[short_hold][coef][traffic].after_open++;
+    check_target(coef, unit, row, f, old_word, new_word,
+                 $sformatf("%s, rst_n %0d cycles after the write was accepted, %0d reads ahead, %s, held %0d cycles",
+                           where, reset_at - f.acc_cycle, reads, sweep_condition(coef, traffic), hold), failed, read_new);
+    if (failed) sweep_failures[short_hold]++;
   endtask
 
-  task automatic reset_sweep(bit coef);
-    int point;
+  task automatic reset_sweep(bit coef, bit short_hold);
+    int point, hold;
     point = 0;
     for (int traffic = TRAFFIC_NONE; traffic <= TRAFFIC_FREEZES; traffic++)
       for (int reads = 0; reads <= 3; reads++) begin
-        note($sformatf("dma_reset: %s, %s, %0d reads ahead", sweep_target(coef), sweep_condition(coef, traffic),
-                       reads));
-        for (int offset = RESET_OFFSET_FIRST; offset <= RESET_OFFSET_LAST; offset++)
-          reset_point(coef, traffic, reads, offset, point++);
+        note($sformatf("dma_reset: %s, %s, %s, %0d reads ahead", sweep_target(coef), sweep_condition(coef, traffic),
+                       sweep_holds(short_hold), reads));
+        for (int offset = RESET_OFFSET_FIRST; offset <= RESET_OFFSET_LAST; offset++) begin
+          hold = short_hold ? SHORT_HOLDS[(offset - RESET_OFFSET_FIRST + reads) % 3]
+                            : RESET_HOLDS[(offset - RESET_OFFSET_FIRST + reads) % 4];
+          reset_point(coef, traffic, reads, offset, hold, point++, short_hold);
+        end
       end
+  endtask
+
+  // Port clear points: dma_rsp_ready low from before the write until the
+  // ports open, a read and one or two more writes queued behind it, and R1
+  // from the 13th to the 17th edge after E2. With take set the master takes
+  // one response at the 15th edge after E2. The freed entry would let a
+  // queued beat start in the cycle before a clear at R2, which must not
+  // happen.
+  localparam int CLEAR_OFFSETS[7] = '{-2, 0, 2, 4, 7, 10, 14};
+  localparam int R1_EDGE_FIRST = 13;
+  localparam int R1_EDGE_LAST = 17;
+
+  typedef struct {
+    int points;
+    int in_reset;
+    int after_open;
+    int dropped;
+    int writes;
+    int answered;
+    int shown;
+    int not_started;
+    int unseen;
+    int read_new;
+  } clear_count_t;
+
+  clear_count_t clear_counts[R1_EDGE_LAST - R1_EDGE_FIRST + 1];
+  int clear_points;
+  int clear_failures;
+
+  task automatic clear_point(bit coef, int behind, bit take, int r1_edge, int offset, int point);
+    int unit, base, writes, first, reset_at, index;
+    int rows[3];
+    logic [10:0] addr[3];
+    logic [127:0] old_word[3], new_word[3];
+    logic [63:0] gather;
+    write_fate_t fate[3];
+    bit failed, point_failed, read_new;
+    string target, where, setting;
+
+    unit = coef ? point % 2 : point % 4;
+    base = CLEAR_ROW + 3 * (point % 10);
+    writes = behind;
+    index = r1_edge - R1_EDGE_FIRST;
+    target = coef ? $sformatf("coefficient bank %0d words %0d to %0d", unit, base, base + writes - 1)
+                  : $sformatf("C%0d beats %0d to %0d", unit, base, base + writes - 1);
+    where = $sformatf("%s, rst_n placed %0d cycles after the first write's acceptance, R1 at edge %0d after E2",
+                      target, offset, r1_edge);
+    if (take) where = {where, ", one response taken at edge 15"};
+
+    // fresh old values; every half-1 write takes the first write's half 0
+    gather = {rand32(), rand32()};
+    for (int j = 0; j < writes; j++) begin
+      rows[j] = base + j;
+      addr[j] = coef ? coef_addr(unit, rows[j], 1) : cluster_addr(unit, rows[j]);
+      old_word[j] = {rand32(), rand32(), rand32(), rand32()};
+      if (coef) begin
+        old_word[j][63:0] = gather ^ {rand32() | 32'h1, rand32()};
+        new_word[j] = {old_word[j][127:64] ^ {rand32(), rand32() | 32'h1}, gather};
+      end else begin
+        old_word[j][127:64] = '0;
+        new_word[j] = old_word[j] ^ {64'd0, rand32() | 32'h1, rand32() | 32'h1};
+      end
+      fresh_target(coef, unit, rows[j], old_word[j], target);
+    end
+    if (coef) begin
+      dma_write(coef_addr(unit, rows[0], 0), gather);
+      dma_wait();
+    end
+
+    // the write, the requests behind it and the reset
+    first = dma_seen.size();
+    rsp_ready_mode = 3;
+    rsp_ready_at = take ? PORT_CLEAR_EDGE - 1 : -1;
+    rst_write_offset = offset;
+    rst_on_write = 1;
+    rst_hold = r1_edge - 1;
+    dma_write(addr[0], coef ? new_word[0][127:64] : new_word[0][63:0]);
+    dma_read(coef ? coef_addr(unit, AHEAD_ROW + point % 3, point % 2) : cluster_addr(unit, AHEAD_ROW + point % 3));
+    for (int j = 1; j < writes; j++) dma_write(addr[j], coef ? new_word[j][127:64] : new_word[j][63:0]);
+    while (phase != PH_RESET) @(negedge clk);
+    reset_at = rst_cycle;
+
+    // a read waiting at the closed ports
+    while (cyc < reset_at + CLOSED_FROM) @(negedge clk);
+    dma_read(cluster_addr((unit + 1) % 4, AHEAD_ROW + point % 3));
+    while (phase != PH_RUN) @(negedge clk);
+    @(negedge clk);
+    rsp_ready_at = -1;
+    point_failed = 0;
+    if (rel_cycle - reset_at + 1 != r1_edge)
+      fail($sformatf("dma_reset: rst_n held %0d cycles, so R1 is not at edge %0d after E2", rel_cycle - reset_at, r1_edge));
+    if (port_cleared && !accepted_at_open) begin
+      fail($sformatf("dma_reset: %s: no request accepted in the first open cycle after the port clear", where));
+      point_failed = 1;
+    end
+    dma_wait();
+
+    // every write held to its fate
+    clear_points++;
+    clear_counts[index].points++;
+    clear_counts[index].dropped += dma_dropped.size();
+    for (int i = first; i < dma_seen.size(); i++)
+      if (dma_seen[i].acc_cycle < reset_at + CLOSED_FROM) begin
+        if (dma_seen[i].rsp_cycle < open_cycle) clear_counts[index].in_reset++;
+        else clear_counts[index].after_open++;
+      end
+    for (int j = 0; j < writes; j++) fate[j] = write_fate(addr[j], first, reset_at);
+    for (int j = 0; j < writes; j++) begin
+      setting = $sformatf("%s, write %0d of %0d", where, j + 1, writes);
+      if (fate[j].holds == HOLDS_UNKNOWN) begin
+        fail({"dma_reset: ", setting, ": write not answered and not dropped"});
+        point_failed = 1;
+        continue;
+      end
+      check_target(coef, unit, rows[j], fate[j], old_word[j], new_word[j], setting, failed, read_new);
+      if (failed) point_failed = 1;
+      clear_counts[index].writes++;
+      if (!fate[j].dropped) clear_counts[index].answered++;
+      else if (fate[j].unstarted) clear_counts[index].not_started++;
+      else if (fate[j].holds == HOLDS_EITHER) clear_counts[index].unseen++;
+      else clear_counts[index].shown++;
+      if (read_new) clear_counts[index].read_new++;
+    end
+    if (point_failed) clear_failures++;
+  endtask
+
+  task automatic clear_sweep();
+    int point;
+    point = 0;
+    for (int coef = 0; coef <= 1; coef++)
+      for (int behind = 2; behind <= 3; behind++)
+        for (int take = 0; take <= 1; take++) begin
+          note($sformatf("dma_reset: port clear, %s, %0d requests behind the write, %0d responses taken at edge 15 after E2",
+                         sweep_target(coef), behind, take));
+          for (int r1_edge = R1_EDGE_FIRST; r1_edge <= R1_EDGE_LAST; r1_edge++)
+            foreach (CLEAR_OFFSETS[i]) clear_point(coef, behind, take, r1_edge, CLEAR_OFFSETS[i], point++);
+        end
   endtask
 
   task automatic test_dma_reset();
@@ -1871,18 +2214,43 @@ module picrite_tb;
         dma_write(coef_addr(k, row, 1), {rand32(), rand32()});
       end
     dma_wait();
-    sweep_points = 0;
-    sweep_failures = 0;
-    foreach (sweep_counts[coef, traffic]) sweep_counts[coef][traffic] = '{writes: 0, with_error: 0, after_fall: 0};
-    reset_sweep(0);
-    reset_sweep(1);
-    foreach (sweep_counts[coef, traffic])
-      note($sformatf("dma_reset: %s, %s: %0d writes, %0d answered with an error, %0d without, %0d answered after rst_n fell",
-                     sweep_target(coef), sweep_condition(coef, traffic), sweep_counts[coef][traffic].writes,
-                     sweep_counts[coef][traffic].with_error,
-                     sweep_counts[coef][traffic].writes - sweep_counts[coef][traffic].with_error,
-                     sweep_counts[coef][traffic].after_fall));
-    note($sformatf("dma_reset: %0d of %0d points failed", sweep_failures, sweep_points));
+    measure_response_room();
+
+    // writes with dma_rsp_ready high
+    sweep_points = '{0, 0};
+    sweep_failures = '{0, 0};
+    foreach (sweep_counts[short_hold, coef, traffic]) sweep_counts[short_hold][coef][traffic] = '{default: 0};
+    for (int short_hold = 0; short_hold <= 1; short_hold++) begin
+      reset_sweep(0, short_hold);
+      reset_sweep(1, short_hold);
+    end
+
+    // the port clear with dma_rsp_ready low
+    clear_points = 0;
+    clear_failures = 0;
+    foreach (clear_counts[i]) clear_counts[i] = '{default: 0};
+    clear_sweep();
+
+    // summary
+    foreach (sweep_counts[short_hold, coef, traffic])
+      note($sformatf("dma_reset: %s, %s, %s: %0d writes, %0d answered with an error, %0d without, %0d answered after rst_n fell, %0d after the ports opened, %0d dropped by the port clear",
+                     sweep_holds(short_hold), sweep_target(coef), sweep_condition(coef, traffic),
+                     sweep_counts[short_hold][coef][traffic].writes, sweep_counts[short_hold][coef][traffic].with_error,
+                     sweep_counts[short_hold][coef][traffic].writes - sweep_counts[short_hold][coef][traffic].with_error
+                       - sweep_counts[short_hold][coef][traffic].dropped,
+                     sweep_counts[short_hold][coef][traffic].after_fall, sweep_counts[short_hold][coef][traffic].after_open,
+                     sweep_counts[short_hold][coef][traffic].dropped));
+    foreach (clear_counts[i])
+      note({$sformatf("dma_reset: port clear, R1 at edge %0d after E2: %0d points, %0d responses taken before the ports opened, %0d after, %0d requests dropped; ",
+                      R1_EDGE_FIRST + i, clear_counts[i].points, clear_counts[i].in_reset, clear_counts[i].after_open,
+                      clear_counts[i].dropped),
+            $sformatf("%0d writes: %0d answered, %0d dropped after their response showed, %0d dropped before they started, %0d dropped unseen; %0d read back new, %0d old",
+                      clear_counts[i].writes, clear_counts[i].answered, clear_counts[i].shown, clear_counts[i].not_started,
+                      clear_counts[i].unseen, clear_counts[i].read_new, clear_counts[i].writes - clear_counts[i].read_new)});
+    for (int short_hold = 0; short_hold <= 1; short_hold++)
+      note($sformatf("dma_reset: %s: %0d of %0d points failed", sweep_holds(short_hold), sweep_failures[short_hold],
+                     sweep_points[short_hold]));
+    note($sformatf("dma_reset: port clear: %0d of %0d points failed", clear_failures, clear_points));
     init_registers();
     flush();
   endtask
@@ -2805,12 +3173,19 @@ module picrite_tb;
     if (!$value$plusargs("mismatch_limit=%d", mismatch_limit)) mismatch_limit = 25;
     rng = 32'h9E37_79B9 ^ (seed * 32'h0100_0193);
     if (rng == 0) rng = 1;
-    max_cycles = (test_name == "dma_reset") ? 80000 : 30000;
+    max_cycles = (test_name == "dma_reset") ? 130000 : 30000;
     apb_limit = 6;
     cyc = 0;
     phase = PH_POWERUP;
     open_cycle = 1 << 30;
     rst_cycle = -1;
+    rel_cycle = 1 << 30;
+    rst_hold = 0;
+    rel_at = -1;
+    port_cleared = 0;
+    rsp_ready_at = -1;
+    rsp_waiting = 0;
+    accepted_at_open = 0;
     rst_request = 0;
     rst_on_dma_accept = 0;
     rel_request = 0;
