@@ -246,9 +246,9 @@ and sign-off runs recorded in ``runs/``.
        while the reset is held, that requests still queued after a reset
        that ends first are performed normally, that responses may come after
        the reset, and that a pair whose half 0 got an error is written again.
-     - ``+test=dma_reset``: resets held 8 to 26 cycles round the acceptance
-       of cluster and coefficient half-1 writes. Holds of 1 to 3 cycles are
-       not yet in the sweep.
+     - ``+test=dma_reset``: resets held 1 to 27 cycles round the acceptance
+       of cluster and coefficient half-1 writes, 1,104 points, with the
+       responses of a short reset allowed after it.
    * - R19
      - The plan exempted only the engine and the slots from the core reset.
        Read literally, the partition's ``dma_in_*`` and ``dma_out_*``
@@ -279,8 +279,11 @@ and sign-off runs recorded in ``runs/``.
      - minor
      - The engine starts no beat in a cycle in which the clear is due, and
        the plan and the interface give the clear's edge and what it drops.
-     - Not yet covered: the sweep keeps ``dma_rsp_ready`` high, so no
-       request waits for the clear.
+     - ``+test=dma_reset``: 280 points hold ``dma_rsp_ready`` low through
+       the reset with R1 at the 13th to 17th edge after E2. A copy without
+       the engine's ``~clear`` on its start fails 8 of them. They also found
+       the port refusing a request in its first open cycle after a clear at
+       R2, fixed in 5628b29.
    * - R22
      - The interface listed the DMA engine among what the core reset clears,
        spoke of a read whose data was lost, and gave no rule for a

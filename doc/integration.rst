@@ -11,11 +11,12 @@ integrate the top level alone. The partition's views are handed over as well,
 because the top is built and signed off with them and your flat timing needs
 them.
 
-Every figure below comes from five runs: ``eco-cluster-2`` (the partition
+Every figure below comes from six runs: ``eco-cluster-2`` (the partition
 and its sign-off, which the clean runs ``clean-4``, ``clean-8`` and
 ``clean-10`` reproduced figure for figure), ``eco-top-2`` (the top's
 floorplan, pins and first grid), ``eco-top-3`` (the top's first clock tree
-on the final grid), ``eco-top-5`` (release 1.0's top) and ``clean-10``.
+on the final grid), ``eco-top-5`` (release 1.0's top), ``clean-10`` and
+``clean-17`` (release 1.3).
 The top's outline, placement and pins are read from the floorplan stage,
 which the top runs share. Each table names its run.
 
@@ -31,8 +32,15 @@ open (see "Open items").
 Release 1.2 (commit c341d8d) is the clean run ``clean-13``. It holds
 release 1.1's design with later build scripts, and every figure below came
 out equal in it, the rules check's 43 and 78 clock segments included. Both
-levels passed sign-off and the release bars, and flat timing was met. Its
-hand-off views are the ones to take.
+levels passed sign-off and the release bars, and flat timing was met.
+
+Release 1.3 (commit 582111b) is the run ``clean-17``. It changes the DMA
+logic of both levels, so that a request hit by a core reset is performed
+whole or not at all (Picrite-RF interface, section Resets), and spreads the
+trunk cells of both clock trees. Both levels were laid out again on the same
+outlines, pins and grid. The clock arrivals, the sign-off results, the flat
+timing and the power figures below are ``clean-17``'s. Its hand-off views are
+the ones to take.
 
 Outline and placement
 ---------------------
@@ -162,7 +170,7 @@ the top's floorplan database of ``eco-top-2``. The top's clock rule (double
 spacing for clock nets above the leaf level) uses M6 and M7, and the
 partitions' uses M5 and M6. The rules check of ``eco-cluster-2`` found no
 signal wire on a reserved track in the partition. The top's rules check of
-``clean-10`` found no signal wire on a reserved track and 78 clock segments
+``clean-17`` found no signal wire on a reserved track and 33 clock segments
 below M6, which ``signoff/pending`` lists.
 
 Pins
@@ -293,14 +301,14 @@ arrivals after the clock pin:
 ===== ================ ================ ================ =====================================
 Clock SS               TT               FF               Port registers
 ===== ================ ================ ================ =====================================
-clk   380.9 ps         290.3 ps         238.7 ps         within 32.3 ps of the mean at SS
-pclk  116.5 ps         86.4 ps          69.2 ps
+clk   348.0 ps         266.4 ps         220.1 ps         within 38.8 ps of the mean at SS
+pclk  116.9 ps         86.9 ps          69.9 ps
 ===== ================ ================ ================ =====================================
 
-Source: sign-off of the top, ``clean-10``. In release 1.0 (``eco-top-5``)
-the ``clk`` arrivals were 367.6, 278.9 and 228.2 ps and the ``pclk``
-arrivals 107.2, 79.4 and 63.5 ps, so rebalance your registers if you built
-against that release.
+Source: sign-off of the top, ``clean-17``. In releases 1.1 and 1.2
+(``clean-10``) the ``clk`` arrivals were 380.9, 290.3 and 238.7 ps, and in
+release 1.0 (``eco-top-5``) 367.6, 278.9 and 228.2 ps, so rebalance your
+registers if you built against an earlier release.
 
 Through the hierarchy, ``clk`` runs on the top's trunk to the four partition
 clock pins and then on each partition's own tree:
@@ -308,11 +316,11 @@ clock pins and then on each partition's own tree:
 ================================= ================ ================ ============= =================
 Figure                            SS               FF               Budget at SS  Run
 ================================= ================ ================ ============= =================
-Top trunk to the C0 to C3 pins    134.0 to 139.3   95.7 to 100.8                  ``eco-top-3``
-Partition tree, earliest register 199.2 ps         114.6 ps                       ``eco-cluster-2``
-Partition tree, mean              217.7 ps         127.8 ps                       ``eco-cluster-2``
-Partition tree, insertion         240.1 ps         141.0 ps         260 ps        ``eco-cluster-2``
-Partition tree, skew              40.9 ps          26.4 ps          50 ps         ``eco-cluster-2``
+Top trunk to the C0 to C3 pins    138.2 to 149.3   99.0 to 109.5                  ``clean-17``
+Partition tree, earliest register 190.5 ps         110.2 ps                       ``clean-17``
+Partition tree, mean              205.6 ps         120.9 ps                       ``clean-17``
+Partition tree, insertion         227.9 ps         133.9 ps         260 ps        ``clean-17``
+Partition tree, skew              37.3 ps          23.7 ps          50 ps         ``clean-17``
 ================================= ================ ================ ============= =================
 
 Over all ``clk`` registers of the block, flat timing of both levels reads:
@@ -320,14 +328,13 @@ Over all ``clk`` registers of the block, flat timing of both levels reads:
 ========= ================ ================ ================ =========================
 Corner    Insertion        Mean             Skew             Budget
 ========= ================ ================ ================ =========================
-SS        412.8 ps         366.6 ps         73.6 ps          595 ps insertion, 100 ps
+SS        388.1 ps         354.3 ps         69.3 ps          595 ps insertion, 100 ps
                                                              skew
-FF        262.7 ps         234.1 ps         47.1 ps
+FF        254.1 ps         226.9 ps         56.7 ps
 ========= ================ ================ ================ =========================
 
-Source: flat timing (``scripts/flat_timing.tcl``) on ``clean-10``. The
-trunk row of the table above is from ``eco-top-3`` and was not measured
-again.
+Source: flat timing (``scripts/flat_timing.tcl``) on ``clean-17``. The
+table above is from the final reports of the same run's flow.
 
 Resets
 ------
@@ -385,15 +392,15 @@ fails when the two differ.
 ================================================ ================= =====================
 Figure                                           Value             Run
 ================================================ ================= =====================
-Power on the workload at SS (estimate)           70.57 mW          ``clean-10``
-Current per rail, average (estimate)             112 mA            ``clean-10``
-Power of one partition at SS (estimate)          12.88 mW          ``eco-cluster-2``
+Power on the workload at SS (estimate)           70.50 mW          ``clean-17``
+Current per rail, average (estimate)             112 mA            ``clean-17``
+Power of one partition at SS (estimate)          12.89 mW          ``clean-17``
 Static drop budget, partition                    0.5% (3.15 mV)
 Static drop budget, top                          2.5% (15.75 mV)
-Static drop, partition                           0.25% VDD         ``eco-cluster-2``
+Static drop, partition                           0.25% VDD         ``clean-17``
                                                  (1.59 mV), 0.27%
                                                  VSS (1.71 mV)
-Static drop, top with the partitions' current    2.02% VDD         ``clean-10``
+Static drop, top with the partitions' current    2.02% VDD         ``clean-17``
                                                  (12.7 mV), 2.46%
                                                  VSS (15.5 mV)
 ================================================ ================= =====================
@@ -507,14 +514,14 @@ the outputs without an arc in each model. With 4 threads each goal takes about
 2.3 minutes.
 
 The views of each level are written from the database that its sign-off reads
-(the lock check, which compares the project with its locked limits, is not
-applicable in the clean clone of ``clean-10`` and is not counted):
+(the lock check, which compares the project with its locked limits, counts
+among the checks):
 
 ========= ================================== ================ ================ =================
 Level     Sign-off                           Setup, func, SS  Hold, FF         Run
 ========= ================================== ================ ================ =================
-partition ``SIGNOFF PASS``, 27 checks passed +11.1 ps         +5.6 ps          ``clean-10``
-top       ``SIGNOFF PASS``, 28 checks passed +1.6 ps          +5.4 ps          ``clean-10``
+partition ``SIGNOFF PASS``, 28 checks passed +14.6 ps         +2.8 ps          ``clean-17``
+top       ``SIGNOFF PASS``, 29 checks passed +12.3 ps         +8.7 ps          ``clean-17``
 ========= ================================== ================ ================ =================
 
 Manufacturability rules
@@ -549,15 +556,15 @@ estimates:
 * Every slack and clock figure at the SRAMs. The kit's SRAM views are
   typical only, and a derate of 10% each way stands in for the corners.
 * The power and the drop figures. Each SRAM counts with the specification's
-  2 mW (256x32) or 5 mW (256x128), and each partition with the 12.88 mW of
-  its own run (``eco-cluster-2``).
+  2 mW (256x32) or 5 mW (256x128), and each partition with the 12.89 mW of
+  its own run (``clean-17``).
 * The top's timing in its own sign-off, which sees each partition through its
   abstract and timing model. Flat timing of both routed netlists checks the
   same paths without the models.
 * The partition's timing model in particular. Each data input has one setup
   time, taken at 150 ps of input slew, and one hold time, taken at none, and
   carries 150 ps as its ``max_transition``, so drive every partition input
-  within that limit; in ``clean-10`` the worst was 87.5 ps at TT. Flat
+  within that limit; in ``clean-17`` the worst was 118.8 ps at TT. Flat
   timing of both routed netlists reads the paths into the partitions with
   more room than the model: in ``clean-10`` the top's sign-off read +1.6 ps
   of setup on ``bundle_valid`` into ``u_cluster2`` and flat timing +13.6 ps

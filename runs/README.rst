@@ -409,3 +409,13 @@ The record of each run is the file named in the first column.
      - n/a
      - n/a
      - placement equal to ``clean-13``'s byte for byte
+   * - ``clean-17`` (``release.rst``)
+     - both levels from a fresh clone of a922d94, then ``make signoff`` of 582111b in the same build folder
+     - both
+     - ``make signoff`` at 10 threads: SIGNOFF PASS at both levels; flat timing pass (skew 69.3 ps at SS); targets pass (0 of 471 input registers over 10 um); release 1.3
+     - partition +14.6, top +12.3 (sign-off); flat +33.3
+     - 0
+     - partition +2.8, top +8.7 (FF, sign-off); flat +5.7
+     - 0
+     - 0 at both levels; rules check 30 and 33
+     - partition 26,436 cells synthesized, 47.83%; top 2,239.1 um2 of cells, 327,183 um of wire

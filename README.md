@@ -12,39 +12,41 @@ hardened once and placed four times in the top level `picrite`.
 
 ![Routed top level: four partitions, the hub with its two coefficient SRAMs, and the top cells in the channels and the strip under the notch](doc/images/picrite_routed.png)
 
-Release 1.2 is commit c341d8d. One `make signoff NUM_THREADS=8` from a
-clean clone of that commit with an empty build folder (run `clean-13`,
-`runs/release.rst`) built both levels to GDS with their hand-off views and
-ended `SIGNOFF PASS picrite_cluster: 28 passed` and `SIGNOFF PASS picrite:
-29 passed`, the lock check among them, with 18 of the project's 20 steps
-passing, flat timing among them. The release bars were applied to the same
-build. The design is not signed off as a whole: the rules check stays open
-at both levels (43 and 78 clock segments below the trunk layers), after the
-attempts listed in `signoff/pending`. Release 1.2 holds release 1.1's design
-(commit dcaa52c, run `clean-10`), and every figure below is equal in both
-runs. The commits after it change the flow so that the clock features can
-ship: the top's hold repair keeps off the nets into the partitions
-(17cf925), slow clock leaves are sized at global route (17cf925, a27f1d1),
-a trunk net that the top's global route detoured is routed again before
-the repairs (6f4c97f), and both features are on again at both levels
-(930202c). The run `clean-16` (`runs/release.rst`: the partition from a
-fresh clone of 6deefc0, then `make signoff NUM_THREADS=11` of 6f4c97f in the
-same build folder) signed off both levels (`SIGNOFF PASS picrite_cluster:
-28 passed`, `SIGNOFF PASS picrite: 29 passed`), passed flat timing (+23.9
-ps at SS, +5.1 ps at FF, skew 67.7 ps against 100) and cut the rules
-check's clock segments to 19 below M5 and 25 below M6 (43 and 78 in
-release 1.2). It is not release 1.3: `scripts/targets.py` found 4 of the
-partition's 471 input registers over 10 um from their pins (worst 10.42
-um), moved there by the clock stage's legalization round the spread trunk
-cells, which release 1.2 does not have. The figures below are release
-1.2's; `clean-16`'s stand beside them in `runs/release.rst`, and its
-pictures are `doc/images/picrite_routed_clean16.png`,
-`doc/images/picrite_cluster_routed_clean16.png` and one clock spot per
-level (`doc/images/clock_spot_*_clean16.png`).
+Release 1.3 is commit 582111b, run `clean-17` (`runs/release.rst`): both
+levels laid out again from synthesis in a fresh clone of a922d94 with an
+empty build folder at 10 threads, then `make signoff NUM_THREADS=10` of
+582111b in the same build folder, which rebuilt no stage and ran every
+check. It ended `SIGNOFF PASS picrite_cluster: 28 passed` and `SIGNOFF
+PASS picrite: 29 passed`, the lock check among them, with 12 of the
+project's 14 steps passing: flat timing (+33.3 ps of setup at SS, +5.7 ps
+of hold at FF, skew 69.3 ps against 100), every target of
+`scripts/targets.py`, scan shift and the reset simulation. The design is not
+signed off as a whole: the rules check stays open at both levels (30 clock
+segments below M5 in the partition and 33 below M6 at the top, against 43
+and 78 in release 1.2), after the attempts listed in `signoff/pending`.
+
+Release 1.3 changes the DMA logic of both levels so that a request hit by a
+core reset is performed whole or not at all. Before it, a write that had
+been performed could be answered with `dma_rsp_error`, and a cluster beat
+could be left half written; the bench's `+test=dma_reset` finds both on the
+earlier RTL and passes on this one. It also ships the spread trunk cells and
+parted windows at both levels, with the partition's input registers held in
+place while the clock tree is legalized.
+
+Main is one RTL fix ahead of release 1.3: commit 5628b29 lets the DMA port
+take a request in its first open cycle when the port clear acts at R2
+(`dma_req_ready` was low for one more cycle when the master had held
+`dma_rsp_ready` low through a reset whose R1 came exactly at the 15th edge
+after E2). The bench's `+test=dma_reset` fails 10 of its points on release
+1.3's RTL and passes on main's. The fix is in the top's DMA engine alone, and
+the top has not been laid out with it (`dma_ready_after_clear` in
+`signoff/pending`).
 
 ## RTL freeze
 
-The RTL is frozen. The partition's die is 92.544 x 92.880 um (8,595 um2)
+The RTL is frozen. Release 1.3 changes the DMA logic for the reset defect
+above (a922d94), laid out again from synthesis on the same outlines rather
+than by an ECO. The partition's die is 92.544 x 92.880 um (8,595 um2)
 with its core sized for 48% utilization of the final database. The top's die
 is 330.624 x 220.416 um (72,875 um2) with its north-east corner notched by
 115.718 x 88.166 um, the outline (0, 0), (330.624, 0), (330.624, 132.250),
@@ -53,37 +55,35 @@ derives both.
 
 ## Targets and results
 
-Every figure is from the release run `clean-13` (commit c341d8d, clean
-clone and empty build folder, 8 threads), and equal to release 1.1's
-(`clean-10`): the sign-off of each level, flat
-timing, `scripts/targets.py`, the rules check and the scan shift simulation
-of that run. The SRAM timing rests on the kit's typical-only views, so every
-slack figure is an estimate.
+Every figure is from the release run `clean-17` (commit 582111b, 10
+threads): the sign-off of each level, flat timing, `scripts/targets.py`, the
+rules check and the scan shift simulation of that run. The SRAM timing rests
+on the kit's typical-only views, so every slack figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +11.1 ps in sign-off; top: +1.6 ps in sign-off, where the partition model takes each input's setup time at 150 ps of slew; flat: +13.6 ps | `clean-13` |
-| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +5.6 ps in sign-off; top: +5.4 ps at FF in sign-off; flat: +4.5 ps at FF | `clean-13` |
-| Throughput | 12 operations, 8 MACs per cycle | 12, 8 | bench `+test=workload` in sign-off, `clean-13` |
-| Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency` in sign-off, `clean-13` |
+| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +14.6 ps in sign-off; top: +12.3 ps in sign-off, where the partition model takes each input's setup time at 150 ps of slew; flat: +33.3 ps | `clean-17` |
+| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +2.8 ps at FF in sign-off; top: +8.7 ps at FF in sign-off; flat: +5.7 ps at FF | `clean-17` |
+| Throughput | 12 operations, 8 MACs per cycle | 12, 8 | bench `+test=workload` in sign-off, `clean-17` |
+| Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency` in sign-off, `clean-17` |
 | Remote read latency | at most 8 cycles | 7 cycles | same |
-| Partition size | about 26,000 cells (ceiling 52,000) | 26,423 synthesized, 27,097 placed | `clean-13` |
-| Partition outline | at most 8,800 um2 | 8,595 um2 | `clean-13` |
-| Partition utilization | 48% | 48.11% at the final database | `scripts/targets.py` in `clean-13` |
-| Input registers | within 10 um of their pin | 471 of 471, worst 8.78 um | `scripts/targets.py` in `clean-13` |
-| Top outline | 1.5:1, notch 35% x 40%, at most 75,000 um2 | 330.624 x 220.416 um, 72,875 um2 | `clean-13` |
-| Plain top channels | at most 12 um | 11.568 um (C0 to C2), 11.904 um (C2 to C3) measured; 11.962 um between C3 and the notch by the floorplan's arithmetic (`doc/plan.rst`) | `scripts/targets.py` in `clean-13` |
-| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 40.9 ps and 240.1 ps at SS (budget 50 and 260 ps); flat: 10,811 registers, insertion 339.2 to 412.8 ps, skew 73.6 ps at SS | `clean-13` |
-| Clock slew | 60 ps at TT | partition 24.6 ps; top 36.2 ps | `clean-13` |
-| Partition input slew | 150 ps, the limit in the partition's timing model | worst 87.5 ps at TT | `clean-13` |
-| Routing | no violation | partition: 0, routing, DRC and LVS pass; top: 0 after the detailed route and after each ECO pass, routing, DRC and LVS pass | `clean-13` |
-| SLVT share | at most 25% | 0.67% of the partition, 0.24% of the top's own cells, 0.61% of the block (125,400 cells) | `scripts/targets.py` in `clean-13` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.25% VDD, 0.27% VSS (1.71 mV); top 2.02% on VDD (12.7 mV) and 2.46% on VSS (15.5 mV) | `clean-13` |
-| Power (workload) | none set | partition 12.88 mW at SS, SRAMs at the specification's estimate; top 70.57 mW with the partitions and SRAMs (estimate) | `clean-13` |
-| Rules check | clean at both levels | partition: 43 clock segments below M5 (open); top: 78 below M6 (open); no unpadded cell and no wire on a reserved track at either level | `clean-13` (`scripts/rules_check.tcl`) |
-| Scan shift | every chain | partition: 4 chains pass; top: all 20 chains pass, on the routed netlists | `clean-13` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off of the top, `clean-13` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off of the top, `clean-13` |
+| Partition size | about 26,000 cells (ceiling 52,000) | 26,436 synthesized, 26,740 placed at the final database | `clean-17` |
+| Partition outline | at most 8,800 um2 | 8,595 um2 | `clean-17` |
+| Partition utilization | 48% | 47.83% at the final database | `scripts/targets.py` in `clean-17` |
+| Input registers | within 10 um of their pin | 471 of 471, worst 8.51 um | `scripts/targets.py` in `clean-17` |
+| Top outline | 1.5:1, notch 35% x 40%, at most 75,000 um2 | 330.624 x 220.416 um, 72,875 um2 | `clean-17` |
+| Plain top channels | at most 12 um | 11.568 um (C0 to C2), 11.904 um (C2 to C3) measured; 11.962 um between C3 and the notch by the floorplan's arithmetic (`doc/plan.rst`) | `scripts/targets.py` in `clean-17` |
+| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 37.3 ps and 227.9 ps at SS (budget 50 and 260 ps); flat: 10,875 registers, insertion 318.9 to 388.1 ps, skew 69.3 ps at SS; 56.7 ps and 254.1 ps at FF | `clean-17` |
+| Clock slew | 60 ps at TT | partition 30.2 ps; top 41.1 ps | `clean-17` |
+| Partition input slew | 150 ps, the limit in the partition's timing model | worst 118.8 ps at TT (`u_cluster0/rw_in_data[19]`) | `clean-17` |
+| Routing | no violation | partition: 0, routing, DRC and LVS pass; top: 0 after the detailed route and after each ECO pass, routing, DRC and LVS pass | `clean-17` |
+| SLVT share | at most 25% | 0.56% of the partition, 0.29% of the top's own cells, 0.53% of the block (122,943 cells) | `scripts/targets.py` in `clean-17` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.25% VDD, 0.27% VSS (1.71 mV); top 2.02% on VDD (12.7 mV) and 2.46% on VSS (15.5 mV) | `clean-17` |
+| Power (workload) | none set | partition 12.89 mW at SS, SRAMs at the specification's estimate; top 70.50 mW with the partitions and SRAMs (estimate) | `clean-17` |
+| Rules check | clean at both levels | partition: 30 clock segments below M5 (open); top: 33 below M6 (open); no unpadded cell and no wire on a reserved track at either level | `clean-17` (`scripts/rules_check.tcl`) |
+| Scan shift | every chain | partition: 4 chains pass; top: all 20 chains pass, on the routed netlists | `clean-17` |
+| Mutants | 26 of 30, 14 of 20 in control | top: 30 of 30, 20 of 20; partition: 29 of 30, 20 of 20 (the survivor is judged unobservable at the ports, `runs/release.rst`) | sign-off of each level, `clean-17` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off of the top, `clean-17` |
 
 ## Status
 
@@ -97,6 +97,9 @@ Closed:
   testbench whose runs pass on the RTL under `signoff`; mutants and coverage;
 * the four-state reset simulation and the reset edge check
   (`scripts/reset_sim.sh`);
+* the DMA port under a core reset: a request is performed whole or not at
+  all, checked by `+test=dma_reset` over 552 points round the acceptance of
+  cluster and coefficient writes, which fails on the RTL before a922d94;
 * the partition on the frozen outline, with its core at 48% of the final
   database, every input registered within 10 um of its pin, an ECO from
   sign-off's extraction and its hand-off views (`make views`);
@@ -108,9 +111,9 @@ Closed:
   ECO buffers outputs driven straight from a partition pin;
 * `make signoff` from a clean clone and an empty build folder, which runs
   the partition's checks beside the top's build: both levels sign off in
-  the release runs `clean-10` and `clean-13`;
+  the release runs `clean-10` and `clean-13`, and in `clean-17`;
 * flat timing through the hierarchy in both modes at SS and FF (`make
-  flat`): +13.6 ps of setup at SS and +4.5 ps of hold at FF in `clean-10`.
+  flat`): +33.3 ps of setup at SS and +5.7 ps of hold at FF in `clean-17`.
   The partition's timing model takes each data input's setup time at 150 ps
   of input slew and gives every data input that limit, which the top's own
   stages hold to 100 ps, and the top's ECO runs a second pass from sign-off's
@@ -128,21 +131,41 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` and
 `runs/release.rst`:
 
-* the rules check: 43 clock segments below M5 in the partition and 78 below
-  M6 at the top in release 1.2 (`clean-13`), each traced to its net, driver
-  and cause in `runs/clock_layers.rst` (`scripts/rules_trace.tcl`). With
-  the trunk cells spread, their windows parted and the three side effects
-  of that fixed in the flow, `clean-16` left 19 and 25, every one a jog of
-  a trunk net inside another trunk pin's window (17 of the top's on the
-  partition clock driver's net beside the notch). Cutting the partition's
-  M4 windows to 0.3 um left 11 at its trunk stage in a trial (`trial-16`),
-  not committed (`rules_check`);
-* with the clock features on, 4 of the partition's 471 input registers lie
-  over 10 um from their pins (worst 10.42 um, `dma_in_write`), beside the
-  DMA slot gate's spread subtree buffers (`input_registers`). This blocks
-  release 1.3; main's flow has the features on.
+* the rules check: 30 clock segments below M5 in the partition and 33 below
+  M6 at the top in release 1.3 (`clean-17`), every one a jog of a trunk net
+  inside another trunk pin's window (22 of the partition's on the register
+  file gates' root nets, 8 of the top's on the partition clock driver's net
+  beside the notch), traced by `scripts/rules_trace.tcl`. Release 1.2 had 43
+  and 78, and `clean-16` 19 and 25 with four input registers too far from
+  their pins. Cutting the partition's M4 windows to 0.3 um left 11 at its
+  trunk stage in a trial on `clean-16` (`trial-16`), not committed
+  (`rules_check`);
+* the top's layout of release 1.3 lacks main's fix of `dma_req_ready` after
+  a port clear at R2 (commit 5628b29, above);
+* the interface sets no time within which a request queued behind the beat
+  in flight is answered while the core reset is held, so a block that
+  answered none of them until the port clear would pass the bench;
+* the partition's sign-off mutant run left one survivor in 30, judged
+  unobservable at the ports by reasoning only (`runs/release.rst`).
 
 ## Releases
+
+Release 1.3 is commit 582111b, the commit of the run `clean-17` (recorded in
+`runs/release.rst`): both levels built in a fresh clone of a922d94 with
+`build/` linked to an empty folder, from 22:06 UTC to 00:01 UTC, then
+`make signoff NUM_THREADS=10 SIGNOFF_JOBS=6` of 582111b (testbench, model
+and documents changed; no stage reads them) in the same build folder, from
+00:01 to 01:17 UTC. It ended `SIGNOFF PASS picrite_cluster: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF
+PASS picrite: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+record`, with the project's steps at 12 passed and 2 failed (the rules
+check at each level). With the release bars applied to the same
+build (`signoff run signoff/NAME.toml --release -j 4` and `-j 6`),
+`picrite_cluster` ended `SIGNOFF PASS picrite_cluster: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults` and `picrite` ended
+`SIGNOFF PASS picrite: 30 passed; not applicable: frozen, antenna, rebuilt,
+faults`, each with its recorded figures equal to `runs/signoff.csv` (20 and
+21 items).
 
 Release 1.2 is commit c341d8d, the commit of the run `clean-13`: `make
 signoff NUM_THREADS=8` in a fresh clone with `build/` linked to an empty
