@@ -260,8 +260,9 @@ by the partition's ``core_reset`` register, which is set at the same edge as
 the hub's, so they clear at the same edge. The clear also gives all of them a
 defined state after power-up, and comes long after the beat in flight has
 completed. If R1 comes exactly at the 15th edge after E2, the clear acts at
-R2, before a request can be accepted, and the engine starts no beat in the
-cycle before it.
+R2, before a request can be accepted. The engine starts no beat in the
+cycle before it, and the ready register, loaded at that edge, counts the
+emptied buffer, so the port takes a request in its first open cycle.
 
 The core reset state is carried into ``pclk`` by a two-flop synchronizer
 (STATUS bit 0). APB accesses to core-domain registers use a four-phase
