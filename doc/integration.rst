@@ -11,12 +11,12 @@ integrate the top level alone. The partition's views are handed over as well,
 because the top is built and signed off with them and your flat timing needs
 them.
 
-Every figure below comes from six runs: ``eco-cluster-2`` (the partition
+Every figure below comes from seven runs: ``eco-cluster-2`` (the partition
 and its sign-off, which the clean runs ``clean-4``, ``clean-8`` and
 ``clean-10`` reproduced figure for figure), ``eco-top-2`` (the top's
 floorplan, pins and first grid), ``eco-top-3`` (the top's first clock tree
-on the final grid), ``eco-top-5`` (release 1.0's top), ``clean-10`` and
-``clean-17`` (release 1.3).
+on the final grid), ``eco-top-5`` (release 1.0's top), ``clean-10``,
+``clean-17`` (release 1.3) and ``clean-18`` (release 1.4).
 The top's outline, placement and pins are read from the floorplan stage,
 which the top runs share. Each table names its run.
 
@@ -39,8 +39,13 @@ logic of both levels, so that a request hit by a core reset is performed
 whole or not at all (Picrite-RF interface, section Resets), and spreads the
 trunk cells of both clock trees. Both levels were laid out again on the same
 outlines, pins and grid. The clock arrivals, the sign-off results, the flat
-timing and the power figures below are ``clean-17``'s. Its hand-off views are
-the ones to take.
+timing and the power figures below are ``clean-17``'s.
+
+Release 1.4 (commit 5628b29) is the run ``clean-18``. It changes the top's
+DMA engine alone, so that the port takes a request in its first open cycle
+after a port clear at R2, and holds release 1.3's partition byte for byte.
+The top's clock arrivals, sign-off result, flat timing and power figures
+below are ``clean-18``'s. Its hand-off views are the ones to take.
 
 Outline and placement
 ---------------------
@@ -170,7 +175,7 @@ the top's floorplan database of ``eco-top-2``. The top's clock rule (double
 spacing for clock nets above the leaf level) uses M6 and M7, and the
 partitions' uses M5 and M6. The rules check of ``eco-cluster-2`` found no
 signal wire on a reserved track in the partition. The top's rules check of
-``clean-17`` found no signal wire on a reserved track and 33 clock segments
+``clean-18`` found no signal wire on a reserved track and 15 clock segments
 below M6, which ``signoff/pending`` lists.
 
 Pins
@@ -301,11 +306,12 @@ arrivals after the clock pin:
 ===== ================ ================ ================ =====================================
 Clock SS               TT               FF               Port registers
 ===== ================ ================ ================ =====================================
-clk   348.0 ps         266.4 ps         220.1 ps         within 38.8 ps of the mean at SS
-pclk  116.9 ps         86.9 ps          69.9 ps
+clk   345.4 ps         264.2 ps         218.3 ps         within 32.4 ps of the mean at SS
+pclk  117.3 ps         87.3 ps          70.2 ps
 ===== ================ ================ ================ =====================================
 
-Source: sign-off of the top, ``clean-17``. In releases 1.1 and 1.2
+Source: sign-off of the top, ``clean-18``. In release 1.3 (``clean-17``)
+they were 348.0, 266.4 and 220.1 ps, in releases 1.1 and 1.2
 (``clean-10``) the ``clk`` arrivals were 380.9, 290.3 and 238.7 ps, and in
 release 1.0 (``eco-top-5``) 367.6, 278.9 and 228.2 ps, so rebalance your
 registers if you built against an earlier release.
@@ -316,7 +322,7 @@ clock pins and then on each partition's own tree:
 ================================= ================ ================ ============= =================
 Figure                            SS               FF               Budget at SS  Run
 ================================= ================ ================ ============= =================
-Top trunk to the C0 to C3 pins    138.2 to 149.3   99.0 to 109.5                  ``clean-17``
+Top trunk to the C0 to C3 pins    136.2 to 145.3   97.4 to 106.0                  ``clean-18``
 Partition tree, earliest register 190.5 ps         110.2 ps                       ``clean-17``
 Partition tree, mean              205.6 ps         120.9 ps                       ``clean-17``
 Partition tree, insertion         227.9 ps         133.9 ps         260 ps        ``clean-17``
@@ -328,13 +334,14 @@ Over all ``clk`` registers of the block, flat timing of both levels reads:
 ========= ================ ================ ================ =========================
 Corner    Insertion        Mean             Skew             Budget
 ========= ================ ================ ================ =========================
-SS        388.1 ps         354.3 ps         69.3 ps          595 ps insertion, 100 ps
+SS        381.9 ps         351.3 ps         67.0 ps          595 ps insertion, 100 ps
                                                              skew
-FF        254.1 ps         226.9 ps         56.7 ps
+FF        245.6 ps         224.7 ps         51.5 ps
 ========= ================ ================ ================ =========================
 
-Source: flat timing (``scripts/flat_timing.tcl``) on ``clean-17``. The
-table above is from the final reports of the same run's flow.
+Source: flat timing (``scripts/flat_timing.tcl``) on ``clean-18``. The
+table above is from the final reports of ``clean-17``'s partition and
+``clean-18``'s top.
 
 Resets
 ------
@@ -392,15 +399,15 @@ fails when the two differ.
 ================================================ ================= =====================
 Figure                                           Value             Run
 ================================================ ================= =====================
-Power on the workload at SS (estimate)           70.50 mW          ``clean-17``
-Current per rail, average (estimate)             112 mA            ``clean-17``
+Power on the workload at SS (estimate)           70.52 mW          ``clean-18``
+Current per rail, average (estimate)             112 mA            ``clean-18``
 Power of one partition at SS (estimate)          12.89 mW          ``clean-17``
 Static drop budget, partition                    0.5% (3.15 mV)
 Static drop budget, top                          2.5% (15.75 mV)
 Static drop, partition                           0.25% VDD         ``clean-17``
                                                  (1.59 mV), 0.27%
                                                  VSS (1.71 mV)
-Static drop, top with the partitions' current    2.02% VDD         ``clean-17``
+Static drop, top with the partitions' current    2.02% VDD         ``clean-18``
                                                  (12.7 mV), 2.46%
                                                  VSS (15.5 mV)
 ================================================ ================= =====================
@@ -521,7 +528,7 @@ among the checks):
 Level     Sign-off                           Setup, func, SS  Hold, FF         Run
 ========= ================================== ================ ================ =================
 partition ``SIGNOFF PASS``, 28 checks passed +14.6 ps         +2.8 ps          ``clean-17``
-top       ``SIGNOFF PASS``, 29 checks passed +12.3 ps         +8.7 ps          ``clean-17``
+top       ``SIGNOFF PASS``, 29 checks passed +7.9 ps          +3.3 ps          ``clean-18``
 ========= ================================== ================ ================ =================
 
 Manufacturability rules
@@ -564,7 +571,7 @@ estimates:
 * The partition's timing model in particular. Each data input has one setup
   time, taken at 150 ps of input slew, and one hold time, taken at none, and
   carries 150 ps as its ``max_transition``, so drive every partition input
-  within that limit; in ``clean-17`` the worst was 118.8 ps at TT. Flat
+  within that limit; in ``clean-18`` the worst was 91.7 ps at TT. Flat
   timing of both routed netlists reads the paths into the partitions with
   more room than the model: in ``clean-10`` the top's sign-off read +1.6 ps
   of setup on ``bundle_valid`` into ``u_cluster2`` and flat timing +13.6 ps

@@ -419,3 +419,13 @@ The record of each run is the file named in the first column.
      - 0
      - 0 at both levels; rules check 30 and 33
      - partition 26,436 cells synthesized, 47.83%; top 2,239.1 um2 of cells, 327,183 um of wire
+   * - ``clean-18`` (``release.rst``)
+     - ``make signoff`` of 5628b29 on a copy of ``clean-17``'s partition build
+     - both (top rebuilt)
+     - ``make signoff`` at 10 threads: SIGNOFF PASS at both levels; flat timing pass (skew 67.0 ps at SS); targets pass; release 1.4
+     - partition +14.6, top +7.9 (sign-off); flat +33.3
+     - 0
+     - partition +2.8, top +3.3 (FF, sign-off); flat +3.3
+     - 0
+     - 0 at both levels; rules check 30 and 15
+     - top 9,693 cells synthesized, 2,259.1 um2 of cells, 324,890 um of wire

@@ -5,19 +5,19 @@ picrite,bench_macs_per_cycle,8
 picrite,bench_ops_per_cycle,12
 picrite,bench_remote_read_cycles,7
 picrite,bench_remote_write_cycles,3
-picrite,cell_area_um2,2239.05
+picrite,cell_area_um2,2259.08
 picrite,core_area_um2,71649.9
 picrite,die_area_um2,72874.8
 picrite,excepted_endpoints,852
 picrite,exceptions,12
-picrite,hold_slack_ns,0.00865
+picrite,hold_slack_ns,0.003264
 picrite,max_delays_ns,1.1625
 picrite,period_ns,1.1625
-picrite,power_mw,70.5044
-picrite,setup_slack_ns,0.012303
-picrite,synth_cells,9684
+picrite,power_mw,70.519
+picrite,setup_slack_ns,0.007929
+picrite,synth_cells,9693
 picrite,timed_endpoints,14255
-picrite,wire_length_um,327183
+picrite,wire_length_um,324888
 picrite_cluster,bench_cycles,2000
 picrite_cluster,bench_dma_withheld_advances,42
 picrite_cluster,bench_macs_per_cycle,8

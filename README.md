@@ -12,41 +12,34 @@ hardened once and placed four times in the top level `picrite`.
 
 ![Routed top level: four partitions, the hub with its two coefficient SRAMs, and the top cells in the channels and the strip under the notch](doc/images/picrite_routed.png)
 
-Release 1.3 is commit 582111b, run `clean-17` (`runs/release.rst`): both
-levels laid out again from synthesis in a fresh clone of a922d94 with an
-empty build folder at 10 threads, then `make signoff NUM_THREADS=10` of
-582111b in the same build folder, which rebuilt no stage and ran every
+Release 1.4 is commit 5628b29, run `clean-18` (`runs/release.rst`): `make
+signoff NUM_THREADS=10` in a fresh clone of that commit, on a copy of
+release 1.3's partition build (its stamps matched, and its final database is
+release 1.3's byte for byte), rebuilt the top from synthesis and ran every
 check. It ended `SIGNOFF PASS picrite_cluster: 28 passed` and `SIGNOFF
-PASS picrite: 29 passed`, the lock check among them, with 12 of the
-project's 14 steps passing: flat timing (+33.3 ps of setup at SS, +5.7 ps
-of hold at FF, skew 69.3 ps against 100), every target of
-`scripts/targets.py`, scan shift and the reset simulation. The design is not
-signed off as a whole: the rules check stays open at both levels (30 clock
-segments below M5 in the partition and 33 below M6 at the top, against 43
-and 78 in release 1.2), after the attempts listed in `signoff/pending`.
+PASS picrite: 29 passed`, the lock check among them, with 16 of the
+project's 18 steps passing: flat timing (+33.3 ps of setup at SS, +3.3 ps of
+hold at FF, skew 67.0 ps against 100), every target of `scripts/targets.py`,
+scan shift and the reset simulation. The design is not signed off as a
+whole: the rules check stays open at both levels (30 clock segments below M5
+in the partition and 15 below M6 at the top, against 43 and 78 in release
+1.2), after the attempts listed in `signoff/pending`.
 
-Release 1.3 changes the DMA logic of both levels so that a request hit by a
-core reset is performed whole or not at all. Before it, a write that had
-been performed could be answered with `dma_rsp_error`, and a cluster beat
-could be left half written; the bench's `+test=dma_reset` finds both on the
-earlier RTL and passes on this one. It also ships the spread trunk cells and
-parted windows at both levels, with the partition's input registers held in
-place while the clock tree is legalized.
-
-Main is one RTL fix ahead of release 1.3: commit 5628b29 lets the DMA port
-take a request in its first open cycle when the port clear acts at R2
-(`dma_req_ready` was low for one more cycle when the master had held
-`dma_rsp_ready` low through a reset whose R1 came exactly at the 15th edge
-after E2). The bench's `+test=dma_reset` fails 10 of its points on release
-1.3's RTL and passes on main's. The fix is in the top's DMA engine alone, and
-the top has not been laid out with it (`dma_ready_after_clear` in
-`signoff/pending`).
+Releases 1.3 and 1.4 change the DMA logic so that a request hit by a core
+reset is performed whole or not at all. Before them, a write that had been
+performed could be answered with `dma_rsp_error`, a cluster beat could be
+left half written, and after a port clear at R2 the port could refuse a
+request in its first open cycle; the bench's `+test=dma_reset` finds each
+on the earlier RTL and passes on this one. Release 1.3 (`clean-17`) also
+ships the spread trunk cells and parted windows at both levels, with the
+partition's input registers held in place while the clock tree is
+legalized; release 1.4 lays out the top again with the last DMA fix.
 
 ## RTL freeze
 
-The RTL is frozen. Release 1.3 changes the DMA logic for the reset defect
-above (a922d94), laid out again from synthesis on the same outlines rather
-than by an ECO. The partition's die is 92.544 x 92.880 um (8,595 um2)
+The RTL is frozen. Releases 1.3 and 1.4 change the DMA logic for the reset
+defects above (a922d94, 5628b29), laid out again from synthesis on the same
+outlines rather than by an ECO. The partition's die is 92.544 x 92.880 um (8,595 um2)
 with its core sized for 48% utilization of the final database. The top's die
 is 330.624 x 220.416 um (72,875 um2) with its north-east corner notched by
 115.718 x 88.166 um, the outline (0, 0), (330.624, 0), (330.624, 132.250),
@@ -55,34 +48,35 @@ derives both.
 
 ## Targets and results
 
-Every figure is from the release run `clean-17` (commit 582111b, 10
-threads): the sign-off of each level, flat timing, `scripts/targets.py`, the
-rules check and the scan shift simulation of that run. The SRAM timing rests
+Every figure is from the release run `clean-18` (commit 5628b29, 10
+threads), whose partition is `clean-17`'s (commit 582111b) byte for byte:
+the sign-off of each level, flat timing, `scripts/targets.py`, the rules
+check and the scan shift simulation of that run. The SRAM timing rests
 on the kit's typical-only views, so every slack figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +14.6 ps in sign-off; top: +12.3 ps in sign-off, where the partition model takes each input's setup time at 150 ps of slew; flat: +33.3 ps | `clean-17` |
-| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +2.8 ps at FF in sign-off; top: +8.7 ps at FF in sign-off; flat: +5.7 ps at FF | `clean-17` |
+| Setup at SS, 5% OCV, 35 ps | slack >= 0 at 1162.5 ps | partition: +14.6 ps in sign-off; top: +7.9 ps in sign-off, where the partition model takes each input's setup time at 150 ps of slew; flat: +33.3 ps | `clean-18` |
+| Hold at SS, TT and FF, 10 ps | slack >= 0 | partition: +2.8 ps at FF in sign-off; top: +3.3 ps at FF in sign-off; flat: +3.3 ps at FF | `clean-18` |
 | Throughput | 12 operations, 8 MACs per cycle | 12, 8 | bench `+test=workload` in sign-off, `clean-17` |
 | Remote write latency | at most 5 cycles | 3 cycles | bench `+test=latency` in sign-off, `clean-17` |
 | Remote read latency | at most 8 cycles | 7 cycles | same |
-| Partition size | about 26,000 cells (ceiling 52,000) | 26,436 synthesized, 26,740 placed at the final database | `clean-17` |
-| Partition outline | at most 8,800 um2 | 8,595 um2 | `clean-17` |
-| Partition utilization | 48% | 47.83% at the final database | `scripts/targets.py` in `clean-17` |
-| Input registers | within 10 um of their pin | 471 of 471, worst 8.51 um | `scripts/targets.py` in `clean-17` |
-| Top outline | 1.5:1, notch 35% x 40%, at most 75,000 um2 | 330.624 x 220.416 um, 72,875 um2 | `clean-17` |
-| Plain top channels | at most 12 um | 11.568 um (C0 to C2), 11.904 um (C2 to C3) measured; 11.962 um between C3 and the notch by the floorplan's arithmetic (`doc/plan.rst`) | `scripts/targets.py` in `clean-17` |
-| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 37.3 ps and 227.9 ps at SS (budget 50 and 260 ps); flat: 10,875 registers, insertion 318.9 to 388.1 ps, skew 69.3 ps at SS; 56.7 ps and 254.1 ps at FF | `clean-17` |
-| Clock slew | 60 ps at TT | partition 30.2 ps; top 41.1 ps | `clean-17` |
-| Partition input slew | 150 ps, the limit in the partition's timing model | worst 118.8 ps at TT (`u_cluster0/rw_in_data[19]`) | `clean-17` |
-| Routing | no violation | partition: 0, routing, DRC and LVS pass; top: 0 after the detailed route and after each ECO pass, routing, DRC and LVS pass | `clean-17` |
-| SLVT share | at most 25% | 0.56% of the partition, 0.29% of the top's own cells, 0.53% of the block (122,943 cells) | `scripts/targets.py` in `clean-17` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.25% VDD, 0.27% VSS (1.71 mV); top 2.02% on VDD (12.7 mV) and 2.46% on VSS (15.5 mV) | `clean-17` |
-| Power (workload) | none set | partition 12.89 mW at SS, SRAMs at the specification's estimate; top 70.50 mW with the partitions and SRAMs (estimate) | `clean-17` |
-| Rules check | clean at both levels | partition: 30 clock segments below M5 (open); top: 33 below M6 (open); no unpadded cell and no wire on a reserved track at either level | `clean-17` (`scripts/rules_check.tcl`) |
-| Scan shift | every chain | partition: 4 chains pass; top: all 20 chains pass, on the routed netlists | `clean-17` |
-| Mutants | 26 of 30, 14 of 20 in control | top: 30 of 30, 20 of 20; partition: 29 of 30, 20 of 20 (the survivor is judged unobservable at the ports, `runs/release.rst`) | sign-off of each level, `clean-17` |
+| Partition size | about 26,000 cells (ceiling 52,000) | 26,436 synthesized, 26,740 placed at the final database | `clean-18` |
+| Partition outline | at most 8,800 um2 | 8,595 um2 | `clean-18` |
+| Partition utilization | 48% | 47.83% at the final database | `scripts/targets.py` in `clean-18` |
+| Input registers | within 10 um of their pin | 471 of 471, worst 8.51 um | `scripts/targets.py` in `clean-18` |
+| Top outline | 1.5:1, notch 35% x 40%, at most 75,000 um2 | 330.624 x 220.416 um, 72,875 um2 | `clean-18` |
+| Plain top channels | at most 12 um | 11.568 um (C0 to C2), 11.904 um (C2 to C3) measured; 11.962 um between C3 and the notch by the floorplan's arithmetic (`doc/plan.rst`) | `scripts/targets.py` in `clean-18` |
+| Skew and insertion | 100 ps, 595 ps through the hierarchy | partition alone 37.3 ps and 227.9 ps at SS (budget 50 and 260 ps); flat: 10,875 registers, insertion 314.9 to 381.9 ps, skew 67.0 ps at SS; 51.5 ps and 245.6 ps at FF | `clean-18` |
+| Clock slew | 60 ps at TT | partition 30.2 ps; top 36.0 ps | `clean-18` |
+| Partition input slew | 150 ps, the limit in the partition's timing model | worst 91.7 ps at TT (`u_cluster0/rw_in_data[16]`) | `clean-18` |
+| Routing | no violation | partition: 0, routing, DRC and LVS pass; top: 0 after the detailed route and after each ECO pass, routing, DRC and LVS pass | `clean-18` |
+| SLVT share | at most 25% | 0.56% of the partition, 0.16% of the top's own cells, 0.51% of the block (123,498 cells) | `scripts/targets.py` in `clean-18` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.25% VDD, 0.27% VSS (1.71 mV); top 2.02% on VDD (12.7 mV) and 2.46% on VSS (15.5 mV) | `clean-18` |
+| Power (workload) | none set | partition 12.89 mW at SS, SRAMs at the specification's estimate; top 70.52 mW with the partitions and SRAMs (estimate) | `clean-18` |
+| Rules check | clean at both levels | partition: 30 clock segments below M5 (open); top: 15 below M6 (open); no unpadded cell and no wire on a reserved track at either level | `clean-18` (`scripts/rules_check.tcl`) |
+| Scan shift | every chain | partition: 4 chains pass; top: all 20 chains pass, on the routed netlists | `clean-18` |
+| Mutants | 26 of 30, 14 of 20 in control | top: 30 of 30, 20 of 20; partition: 29 of 30, 20 of 20 (the survivor is judged unobservable at the ports, `runs/release.rst`) | sign-off of each level, `clean-18` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off of the top, `clean-17` |
 
 ## Status
@@ -111,9 +105,10 @@ Closed:
   ECO buffers outputs driven straight from a partition pin;
 * `make signoff` from a clean clone and an empty build folder, which runs
   the partition's checks beside the top's build: both levels sign off in
-  the release runs `clean-10` and `clean-13`, and in `clean-17`;
+  the release runs `clean-10` and `clean-13`, and in `clean-17` and
+  `clean-18`;
 * flat timing through the hierarchy in both modes at SS and FF (`make
-  flat`): +33.3 ps of setup at SS and +5.7 ps of hold at FF in `clean-17`.
+  flat`): +33.3 ps of setup at SS and +3.3 ps of hold at FF in `clean-18`.
   The partition's timing model takes each data input's setup time at 150 ps
   of input slew and gives every data input that limit, which the top's own
   stages hold to 100 ps, and the top's ECO runs a second pass from sign-off's
@@ -131,17 +126,15 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` and
 `runs/release.rst`:
 
-* the rules check: 30 clock segments below M5 in the partition and 33 below
-  M6 at the top in release 1.3 (`clean-17`), every one a jog of a trunk net
+* the rules check: 30 clock segments below M5 in the partition and 15 below
+  M6 at the top in release 1.4 (`clean-18`), every one a jog of a trunk net
   inside another trunk pin's window (22 of the partition's on the register
-  file gates' root nets, 8 of the top's on the partition clock driver's net
+  file gates' root nets, 10 of the top's on the partition clock driver's net
   beside the notch), traced by `scripts/rules_trace.tcl`. Release 1.2 had 43
   and 78, and `clean-16` 19 and 25 with four input registers too far from
   their pins. Cutting the partition's M4 windows to 0.3 um left 11 at its
   trunk stage in a trial on `clean-16` (`trial-16`), not committed
   (`rules_check`);
-* the top's layout of release 1.3 lacks main's fix of `dma_req_ready` after
-  a port clear at R2 (commit 5628b29, above);
 * the interface sets no time within which a request queued behind the beat
   in flight is answered while the core reset is held, so a block that
   answered none of them until the port clear would pass the bench;
@@ -149,6 +142,17 @@ Open, each with its figure and cause in `signoff/pending` and
   unobservable at the ports by reasoning only (`runs/release.rst`).
 
 ## Releases
+
+Release 1.4 is commit 5628b29, the commit of the run `clean-18` (recorded in
+`runs/release.rst`): `make signoff NUM_THREADS=10 SIGNOFF_JOBS=6` in a fresh
+clone of that commit, with `build/` linked to a folder that held a copy of
+release 1.3's partition build and nothing else, from 01:29 to 03:11 UTC. The
+partition's stages were not run again (their stamps matched); the top was
+built from synthesis. It ended `SIGNOFF PASS picrite_cluster: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF
+PASS picrite: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+record`, with the project's steps at 16 passed and 2 failed (the rules
+check at each level). The release bars of the top (`signoff run signoff/picrite.toml --release -j 8`) were still running when this was written; the partition's, on an equal database, passed in `clean-17` (`SIGNOFF PASS picrite_cluster: 29 passed`).
 
 Release 1.3 is commit 582111b, the commit of the run `clean-17` (recorded in
 `runs/release.rst`): both levels built in a fresh clone of a922d94 with
