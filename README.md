@@ -168,8 +168,8 @@ build (`signoff run signoff/NAME.toml --release -j 4` and `-j 6`),
 `picrite_cluster` ended `SIGNOFF PASS picrite_cluster: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults` and `picrite` ended
 `SIGNOFF PASS picrite: 30 passed; not applicable: frozen, antenna, rebuilt,
-faults`, each with its recorded figures equal to `runs/signoff.csv` (20 and
-21 items).
+faults`, each with its recorded figures equal to the run's own
+`runs/signoff.csv` (20 and 21 items; commit e8a56c3 holds that file).
 
 Release 1.2 is commit c341d8d, the commit of the run `clean-13`: `make
 signoff NUM_THREADS=8` in a fresh clone with `build/` linked to an empty
