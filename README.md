@@ -152,7 +152,12 @@ built from synthesis. It ended `SIGNOFF PASS picrite_cluster: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF
 PASS picrite: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
 record`, with the project's steps at 16 passed and 2 failed (the rules
-check at each level). The release bars of the top (`signoff run signoff/picrite.toml --release -j 8`) were still running when this was written; the partition's, on an equal database, passed in `clean-17` (`SIGNOFF PASS picrite_cluster: 29 passed`).
+check at each level). With the release bars applied to the
+same build (`signoff run signoff/picrite.toml --release -j 8`), `picrite`
+ended `SIGNOFF PASS picrite: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults`, its 21 recorded figures equal to `runs/signoff.csv`. The
+partition's bars, on an equal database, passed in `clean-17` (`SIGNOFF
+PASS picrite_cluster: 29 passed`).
 
 Release 1.3 is commit 582111b, the commit of the run `clean-17` (recorded in
 `runs/release.rst`): both levels built in a fresh clone of a922d94 with
